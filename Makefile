@@ -13,7 +13,7 @@ views: tile-views
 # CHECKS ON EVERY LANDING
 test: ci
 
-ci: model-check bench mutants tile-check tile-early top-early
+ci: model-check bench coverage mutants tile-check tile-early top-early
 
 model-check:
 	python3 model/test_adt_model.py

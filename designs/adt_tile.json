@@ -39,6 +39,7 @@
       "rtl/top/adt_control.sv",
       "rtl/top/adt_event_input.sv",
       "rtl/top/adt_sequencer.sv",
+      "rtl/top/adt_centroid_stage.sv",
       "rtl/top/adt_bias_bank.sv",
       "rtl/top/adt_batch_table.sv",
       "rtl/top/adt_column.sv",

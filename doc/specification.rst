@@ -131,7 +131,11 @@ beside the SRAM in cycle ``s + 2`` (stage A) and again in the spine under the
 tile pins in cycle ``s + 3`` (stage B). The tile registers it at its input, so
 every tile holds the word in its input register in cycle ``s + 4``. The tags
 are generated with the address and delayed with the data. During bias headers
-the bias registers replace the SRAM output at stage A.
+the bias registers replace the SRAM output at stage A. Each SRAM has its own
+stage A beside it, the weight stage in the sequencer (P1) and the centroid
+stage in ``adt_centroid_stage`` (P2), so that no read data crosses a pocket
+before it is registered. The requantization constants replace the centroid
+word in the configuration word at the centroid stage A.
 
 Tag bits:
 
@@ -453,6 +457,13 @@ the addresses with bit 7 clear during the same sweeps. Each macro is left
 holding the second checkerboard's final value, where bit ``i`` of word ``a``
 is ``i[0] ^ a[0]``. ``scan_en`` disables all three macros, so scan shift
 neither writes them nor draws their read power.
+
+The controller sends each wrapper the write pattern and the expected read
+pattern as two bits each, one for the even and one for the odd bit positions,
+and each wrapper compares its own read data in the cycle after the read and
+returns one mismatch bit. The controller's fail flags therefore see exactly
+what a compare at the controller would see, and no read data leaves its
+SRAM's pocket.
 
 BIST is started and read through the IEEE 1149.1 TAP (IR of 4 bits). A start
 is accepted only while the engine is stopped and drained, and is refused

@@ -1,19 +1,105 @@
 set results $::env(TOP_RESULTS)
-read_db $results/3_4_place_resized.odb
+read_db $results/3_4_place_stitched.odb
 
-# FENCES RELEASED
-# The fences hold the pockets' modules through global placement and repair.
-# The legalizer could not place 86 cells in P3 with them, at 31% of its rows,
-# and without them it moves cells only to the nearest free site. The groups
-# go here and the regions stay in the database as the record of each
-# pocket's place.
+# FENCES FILLED IN
+# Port buffering and repair add cells after the fences were made, and these
+# belong to no group. The legalizer never puts a cell of no group on a site
+# of a region, whatever the region's type, and it looks only 500 sites and
+# 100 rows away, so a buffer deep in a pocket has no site within reach
+# (DPL-0036). Each such cell joins the fence of its module, by the rule of
+# top_fences.tcl, and a cell of no fenced module joins the pocket it stands
+# in.
 set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
+set table [odb::dbStringProperty_find $block top_fences]
+if {$table eq "NULL"} {
+  utl::error FLW 997 "top detail place: the database holds no fence table"
 }
+set fences {}
+foreach entry [$table getValue] {
+  lassign [split $entry :] name modules
+  set group [$block findGroup $name]
+  if {$group eq "NULL"} {
+    utl::error FLW 999 "top detail place: fence $name has no group"
+  }
+  lappend fences $group [split $modules ,]
+}
+
+set by_module 0
+set by_place 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+
+  # Fence of the module
+  set names {}
+  set module [$inst getModule]
+  while {$module ne "NULL"} {
+    lappend names [lindex [split [$module getName] {$}] 0]
+    set parent [$module getModInst]
+    set module [expr {$parent eq "NULL" ? "NULL" : [$parent getParent]}]
+  }
+  set fence NULL
+  foreach {group patterns} $fences {
+    foreach pattern $patterns {
+      if {[lsearch -glob $names $pattern] >= 0} {
+        set fence $group
+        break
+      }
+    }
+    if {$fence ne "NULL"} {
+      break
+    }
+  }
+  if {$fence ne "NULL"} {
+    $fence addInst $inst
+    incr by_module
+    continue
+  }
+
+  # Pocket under the cell's centre
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach {group patterns} $fences {
+    set region [lindex [[$group getRegion] getBoundaries] 0]
+    if {$x > [$region xMin] && $x < [$region xMax] && $y > [$region yMin] && $y < [$region yMax]} {
+      $group addInst $inst
+      incr by_place
+      break
+    }
+  }
+}
+utl::info FLW 998 "top detail place: $by_module cells join the fence of their module, $by_place the pocket they stand in"
+
+# Repair leaves some buffers of a fenced module outside its pocket. Once one
+# cell of a group finds no site, the legalizer places the whole group again
+# from the corners of its region, and that fails (DPL-0017). Each cell
+# outside its region is therefore moved to the nearest place inside first.
+set moved 0
+set moved_sum 0
+set moved_max 0
+foreach group [$block getGroups] {
+  set region [lindex [[$group getRegion] getBoundaries] 0]
+  foreach inst [$group getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {min(max([$box xMin], [$region xMin]), [$region xMax] - [$box getDX])}]
+    set y [expr {min(max([$box yMin], [$region yMin]), [$region yMax] - [$box getDY])}]
+    if {$x != [$box xMin] || $y != [$box yMin]} {
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      $inst setLocation $x $y
+      incr moved
+      incr moved_sum $distance
+      set moved_max [expr {max($moved_max, $distance)}]
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+utl::info FLW 1000 [format "top detail place: %d fenced cells moved into their region, %.1f um in all, at most %.1f um" \
+  $moved [expr {double($moved_sum) / $dbu}] [expr {double($moved_max) / $dbu}]]
 
 # LEGALIZATION
 # The flow's own step stops on two tool limits with L-shaped macros:
@@ -71,6 +157,17 @@ if {$category ne "NULL"} {
 utl::info FLW 995 "top detail place: check_placement has $allowed padding failures on tiles and $others others"
 if {$others} {
   utl::error FLW 996 "top detail place: placement checks failed"
+}
+
+# FENCES RELEASED
+# The regions stay in the database as the record of each pocket's place.
+# The groups go, because every later legalization would meet the same limit
+# with the clock and repair buffers that land in the pockets.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
 }
 
 write_db $results/3_5_place_dp.odb

@@ -81,3 +81,7 @@ foreach {name box patterns} $fences {
   incr total [dict size $insts]
 }
 utl::info FLW 964 "top fences: $total cells fenced in [expr {[llength $fences] / 3}] regions"
+
+# The table stays in the database, so that legalization can put the cells
+# that repair adds inside these modules into their fences.
+odb::dbStringProperty_create $block top_fences $::env(TOP_FENCES)

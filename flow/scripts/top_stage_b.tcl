@@ -97,6 +97,8 @@ proc nearest_free {row spans x width} {
   set best {}
   foreach direction {1 -1} {
     set candidate [expr {$origin + round(double($x - $width / 2 - $origin) / $site) * $site}]
+    set last [expr {$origin + (([$box xMax] - $width - $origin) / $site) * $site}]
+    set candidate [expr {min(max($candidate, $origin), $last)}]
     while {$candidate >= $origin && $candidate + $width <= [$box xMax]} {
       set clash {}
       foreach span $spans {

@@ -53,6 +53,12 @@ export PDN_TCL = $(ADT_ROOT)/flow/scripts/top_pdn.tcl
 export POST_PDN_TCL = $(ADT_ROOT)/flow/scripts/top_stage_b.tcl
 export MAX_ROUTING_LAYER = M7
 
+# SCAN
+# Plain flops become scan flops before placement, so that placement sees
+# their area. Synchronizers and the TAP stay off the chains.
+export POST_FLOORPLAN_TCL = $(ADT_ROOT)/flow/scripts/scan_swap.tcl
+export SCAN_EXCLUDE = u_control/u_tap/* *_sync/*
+
 # PLACEMENT
 # The global placer sees a tile as its whole bounding box, so the hooks set
 # the tiles aside for it and fence each pocket's modules. With the stock
@@ -64,6 +70,11 @@ export PLACE_DENSITY = 0.55
 export MIN_PLACE_STEP_COEF = 0.95
 export MAX_PLACE_STEP_COEF = 1.03
 
+# With scan flops in the fences, the timing-driven reweighting at an overflow
+# of 0.5 inflated the cells by 5% and the placer diverged (GPL-0307). Timing
+# is repaired after legalization and again after the clock tree.
+export GPL_TIMING_DRIVEN = 0
+
 # Fences by RTL module, as the specification's floorplan table puts them. An
 # instance goes to the first fence that names its module or a module above
 # it, so adt_control, last, takes only what no other pocket claimed.
@@ -73,7 +84,7 @@ export TOP_FENCES = P0:adt_event_input \
                     P1:adt_sram_weight,adt_sequencer,adt_bias_bank \
                     P3:adt_sram_spy,adt_collect,adt_threshold_bank,adt_release_queue,adt_batch_table \
                     P2_south:adt_reg_port,adt_tap \
-                    P2:adt_sram_centroid,adt_regfile,adt_bist,adt_control
+                    P2:adt_sram_centroid,adt_centroid_stage,adt_regfile,adt_bist,adt_control
 export TOP_SOUTH_END = 5.4
 
 # GLOBAL ROUTE

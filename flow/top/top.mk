@@ -43,7 +43,7 @@ TOP_GEOMETRY = $(foreach name,SPINE_HEIGHT CHANNEL_WIDTH DIE_MARGIN,\
 TOP_FENCES := $(shell sed -n '/^export TOP_FENCES/,/[^\\]$$/p' flow/top/config.mk | \
 	sed -e 's/^export TOP_FENCES = //' -e 's/\\$$//')
 
-.PHONY: top-synth top-floorplan top-place top-cuts top-check top-overlap-fault top-picture top-clean
+.PHONY: top-synth top-floorplan top-global-place top-stitch top-place top-cuts top-check top-overlap-fault top-picture top-clean
 
 top-synth: $(TOP_TECH_LEF) $(TOP_TILE_VIEWS)/adt_tile.lef
 	$(TOP_FLOW) synth
@@ -52,10 +52,21 @@ top-synth: $(TOP_TECH_LEF) $(TOP_TILE_VIEWS)/adt_tile.lef
 top-floorplan: top-synth
 	$(TOP_FLOW) floorplan
 
+top-global-place: top-floorplan
+	$(TOP_FLOW) $(TOP_RESULTS)/3_4_place_resized.odb
+
+# SCAN CHAINS
+# The chains are stitched by placement between global placement and
+# legalization, and traced again from the finished layout for the hand-off.
+TOP_TILE_CHAINS = $(abspath $(TOP_TILE_VIEWS))/adt_tile.chains
+
+top-stitch: top-global-place
+	TOP_RESULTS=$(TOP_RESULTS) ADT_ROOT=$(CURDIR) TILE_CHAINS=$(TOP_TILE_CHAINS) \
+		openroad -no_init -exit flow/scripts/top_scan_step.tcl
+
 # Legalization is the project's own step (flow/scripts/top_detail_place.tcl),
 # since the flow's stops on the tiles' bounding boxes.
-top-place: top-floorplan
-	$(TOP_FLOW) $(TOP_RESULTS)/3_4_place_resized.odb
+top-place: top-stitch
 	TOP_RESULTS=$(TOP_RESULTS) openroad -no_init -threads $(TOP_CORES) -exit flow/scripts/top_detail_place.tcl
 
 top-cuts: top-place

@@ -21,14 +21,14 @@ module adt_bist (
   output logic         spy_ce,
   output logic         we,
   output logic [7:0]   addr,
-  output logic [127:0] wdata,
-  input  logic [127:0] weight_rd_data,
-  input  logic [63:0]  centroid_rd_data,
-  input  logic [31:0]  spy_rd_data
+  output logic [1:0]   pattern,         // odd and even bits of the written word
+  output logic         check,
+  output logic         check_centroid,
+  output logic [1:0]   expect_pattern,  // odd and even bits of the word read
+  input  logic         weight_mismatch,
+  input  logic         centroid_mismatch,
+  input  logic         spy_mismatch
 );
-
-  localparam logic [127:0] ODD_BITS  = {64{2'b10}};
-  localparam logic [127:0] EVEN_BITS = {64{2'b01}};
 
   logic         start_seen;
   logic         decide;
@@ -56,9 +56,6 @@ module adt_bist (
   logic         expect_value_q;
   logic         expect_checker_q;
   logic         expect_odd_q;
-  logic [127:0] flip;
-  logic [127:0] expected_flip;
-  logic [127:0] expected;
 
   logic         done_q;
   logic         refused_q;
@@ -143,17 +140,22 @@ module adt_bist (
 
   // PATTERN
   // Bit i of word a holds the element's value, inverted on the checkerboard
-  // where i and a differ in parity.
-  assign flip          = address_q[0] ? EVEN_BITS : ODD_BITS;
-  assign expected_flip = expect_odd_q ? EVEN_BITS : ODD_BITS;
-  assign wdata         = {128{op_value}} ^ ({128{checker_q}} & flip);
-  assign expected      = {128{expect_value_q}} ^ ({128{expect_checker_q}} & expected_flip);
+  // where i and a differ in parity. The wrappers repeat the two bits across
+  // the word and compare their own read data, so that no read data leaves
+  // its SRAM's pocket.
+  assign pattern[0]        = op_value ^ (checker_q & address_q[0]);
+  assign pattern[1]        = op_value ^ (checker_q & !address_q[0]);
+  assign expect_pattern[0] = expect_value_q ^ (expect_checker_q & expect_odd_q);
+  assign expect_pattern[1] = expect_value_q ^ (expect_checker_q & !expect_odd_q);
 
   assign weight_ce   = operate;
   assign spy_ce      = operate;
   assign centroid_ce = operate && !address_q[7];
   assign we          = op_write;
   assign addr        = address_q;
+
+  assign check          = check_q;
+  assign check_centroid = check_centroid_q;
 
   // COMPARE
   // Read data is compared in the cycle after its read.
@@ -194,13 +196,13 @@ module adt_bist (
       if (finishing_q) begin
         done_q <= 1'b1;
       end
-      if (check_q && weight_rd_data != expected) begin
+      if (weight_mismatch) begin
         weight_fail_q <= 1'b1;
       end
-      if (check_centroid_q && centroid_rd_data != expected[63:0]) begin
+      if (centroid_mismatch) begin
         centroid_fail_q <= 1'b1;
       end
-      if (check_q && spy_rd_data != expected[31:0]) begin
+      if (spy_mismatch) begin
         spy_fail_q <= 1'b1;
       end
     end

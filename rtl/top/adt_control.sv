@@ -77,7 +77,6 @@ module adt_control (
   logic         spy_frozen;
   logic [7:0]   spy_pointer;
   logic         spy_wrapped;
-  logic [31:0]  spy_rd_data;
 
   logic         bist_request;
   logic         bist_acknowledge;
@@ -92,7 +91,13 @@ module adt_control (
   logic         bist_spy_ce;
   logic         bist_we;
   logic [7:0]   bist_addr;
-  logic [127:0] bist_wdata;
+  logic [1:0]   bist_pattern;
+  logic         bist_check;
+  logic         bist_check_centroid;
+  logic [1:0]   bist_expect;
+  logic         weight_mismatch;
+  logic         centroid_mismatch;
+  logic         spy_mismatch;
 
   // RESETS
   adt_reset_sync u_core_reset (
@@ -197,7 +202,10 @@ module adt_control (
     .bist_ce      (bist_weight_ce),
     .bist_we      (bist_we),
     .bist_addr    (bist_addr),
-    .bist_wdata   (bist_wdata)
+    .bist_pattern (bist_pattern),
+    .bist_check   (bist_check),
+    .bist_expect  (bist_expect),
+    .bist_mismatch (weight_mismatch)
   );
 
   adt_sram_centroid u_centroid (
@@ -217,7 +225,10 @@ module adt_control (
     .bist_ce      (bist_centroid_ce),
     .bist_we      (bist_we),
     .bist_addr    (bist_addr[6:0]),
-    .bist_wdata   (bist_wdata[63:0])
+    .bist_pattern (bist_pattern),
+    .bist_check   (bist_check_centroid),
+    .bist_expect  (bist_expect),
+    .bist_mismatch (centroid_mismatch)
   );
 
   adt_sram_spy u_spy (
@@ -240,8 +251,10 @@ module adt_control (
     .bist_ce           (bist_spy_ce),
     .bist_we           (bist_we),
     .bist_addr         (bist_addr),
-    .bist_wdata        (bist_wdata[31:0]),
-    .rd_data           (spy_rd_data)
+    .bist_pattern      (bist_pattern),
+    .bist_check        (bist_check),
+    .bist_expect       (bist_expect),
+    .bist_mismatch     (spy_mismatch)
   );
 
   // MEMORY BIST
@@ -264,10 +277,13 @@ module adt_control (
     .spy_ce            (bist_spy_ce),
     .we                (bist_we),
     .addr              (bist_addr),
-    .wdata             (bist_wdata),
-    .weight_rd_data    (weight_rd_data),
-    .centroid_rd_data  (centroid_rd_data),
-    .spy_rd_data       (spy_rd_data)
+    .pattern           (bist_pattern),
+    .check             (bist_check),
+    .check_centroid    (bist_check_centroid),
+    .expect_pattern    (bist_expect),
+    .weight_mismatch   (weight_mismatch),
+    .centroid_mismatch (centroid_mismatch),
+    .spy_mismatch      (spy_mismatch)
   );
 
   // TAP

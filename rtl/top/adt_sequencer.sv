@@ -1,4 +1,4 @@
-// Frame counter, weight and centroid streams, and broadcast stage A.
+// Frame counter, weight and centroid streams, and weight stage A.
 module adt_sequencer
   import adt_pkg::*;
 (
@@ -6,7 +6,6 @@ module adt_sequencer
   input  logic                  rst_n,
   input  logic                  run,
   input  logic                  engine_empty,
-  input  logic [25:0]           requant,
 
   output logic [2:0]            bias_group,
   input  logic [127:0]          bias_header,
@@ -16,7 +15,6 @@ module adt_sequencer
   input  logic [127:0]          weight_rd_data,
   output logic                  centroid_rd_en,
   output logic [6:0]            centroid_rd_addr,
-  input  logic [63:0]           centroid_rd_data,
 
   output logic                  active,
   output logic [7:0]            frame_cycle,
@@ -24,7 +22,7 @@ module adt_sequencer
   output logic                  frame_parity,
 
   output logic [127:0]          weight_a,
-  output logic [63:0]           centroid_a,
+  output logic                  centroid_config,
   output logic [TAG_W-1:0]      tag_a
 );
 
@@ -48,7 +46,6 @@ module adt_sequencer
   logic [6:0]           centroid_addr_next;
   logic [3:0]           centroid_dim_next;
   logic [1:0]           sram_pass;
-  logic [63:0]          requant_word;
 
   // FRAME COUNTER
   // The counter stops only at STOP_CYCLE, where neither stream is running,
@@ -171,11 +168,11 @@ module adt_sequencer
   end
 
   // STAGE A
-  // Biases and requantization constants replace the SRAM output here. The
-  // bias bank beside stage A gives the header of the group named here.
+  // Biases replace the weight SRAM's output here, and the bias bank beside
+  // stage A gives the header of the group named here. The centroid stage A
+  // sits beside its own SRAM in P2 and takes only its select from here.
   assign sram_pass    = sram_tag[TAG_WT_PASS +: 2];
   assign bias_group   = {sram_pass, 1'b0} + {2'b0, sram_tag[TAG_WT_BIAS_HI]};
-  assign requant_word = {35'd0, requant[25:21], requant[20:13], 3'd0, requant[12:8], requant[7:0]};
 
   always_ff @(posedge clk) begin
     sram_tag <= stream_tag;
@@ -190,12 +187,6 @@ module adt_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sram_tag[TAG_CT_CFG]) begin
-      centroid_a <= requant_word;
-    end else begin
-      centroid_a <= centroid_rd_data;
-    end
-  end
+  assign centroid_config = sram_tag[TAG_CT_CFG];
 
 endmodule

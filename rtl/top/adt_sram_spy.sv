@@ -22,11 +22,14 @@ module adt_sram_spy (
   input  logic        bist_ce,
   input  logic        bist_we,
   input  logic [7:0]  bist_addr,
-  input  logic [31:0] bist_wdata,
-  output logic [31:0] rd_data
+  input  logic [1:0]  bist_pattern,
+  input  logic        bist_check,
+  input  logic [1:0]  bist_expect,
+  output logic        bist_mismatch
 );
 
   logic        record;
+  logic [31:0] rd_data;
   logic        grant;
   logic        done_q;
   logic [7:0]  pointer_q;
@@ -90,7 +93,7 @@ module adt_sram_spy (
       ce    = bist_ce && !scan_en;
       we    = bist_we;
       addr  = bist_addr;
-      wdata = bist_wdata;
+      wdata = {16{bist_pattern}};
     end else begin
       ce    = (record || grant) && !scan_en;
       we    = record;
@@ -107,5 +110,9 @@ module adt_sram_spy (
     .clk     (clk),
     .ce_in   (ce)
   );
+
+  // BIST COMPARE
+  // Read data is compared in the cycle after its read.
+  assign bist_mismatch = bist_check && rd_data != {16{bist_expect}};
 
 endmodule

@@ -19,7 +19,10 @@ module adt_sram_weight (
   input  logic         bist_ce,
   input  logic         bist_we,
   input  logic [7:0]   bist_addr,
-  input  logic [127:0] bist_wdata
+  input  logic [1:0]   bist_pattern,
+  input  logic         bist_check,
+  input  logic [1:0]   bist_expect,
+  output logic         bist_mismatch
 );
 
   logic [7:0]       word;
@@ -71,7 +74,7 @@ module adt_sram_weight (
       ce    = bist_ce && !scan_en;
       we    = bist_we;
       addr  = bist_addr;
-      wdata = bist_wdata;
+      wdata = {64{bist_pattern}};
     end else begin
       ce    = (stream_en || sram_write || sram_read) && !scan_en;
       we    = sram_write;
@@ -88,5 +91,9 @@ module adt_sram_weight (
     .clk     (clk),
     .ce_in   (ce)
   );
+
+  // BIST COMPARE
+  // Read data is compared in the cycle after its read.
+  assign bist_mismatch = bist_check && rd_data != {64{bist_expect}};
 
 endmodule

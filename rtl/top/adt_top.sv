@@ -70,6 +70,7 @@ module adt_top
   logic                         engine_drained;
 
   logic [127:0]                 weight_a;
+  logic                         centroid_config;
   logic [63:0]                  centroid_a;
   logic [TAG_W-1:0]             tag_a;
 
@@ -186,7 +187,6 @@ module adt_top
     .rst_n            (core_rst_n),
     .run              (run),
     .engine_empty     (engine_empty),
-    .requant          (requant),
     .bias_group       (bias_group),
     .bias_header      (bias_header),
     .weight_rd_en     (weight_rd_en),
@@ -194,14 +194,21 @@ module adt_top
     .weight_rd_data   (weight_rd_data),
     .centroid_rd_en   (centroid_rd_en),
     .centroid_rd_addr (centroid_rd_addr),
-    .centroid_rd_data (centroid_rd_data),
     .active           (active),
     .frame_cycle      (frame_cycle),
     .frame_end        (frame_end),
     .frame_parity     (frame_parity),
     .weight_a         (weight_a),
-    .centroid_a       (centroid_a),
+    .centroid_config  (centroid_config),
     .tag_a            (tag_a)
+  );
+
+  adt_centroid_stage u_centroid_stage (
+    .clk              (clk),
+    .centroid_config  (centroid_config),
+    .requant          (requant),
+    .centroid_rd_data (centroid_rd_data),
+    .centroid_a       (centroid_a)
   );
 
   // EVENT INPUT (P0)
