@@ -36,8 +36,9 @@ foreach inst [$scan_block getInsts] {
 
 # REBUILD AS SCAN FLOPS
 # SDFHx1 has two pins more than DFFHQN, so swapMaster refuses it and each flop
-# is rebuilt under its own name with the threshold voltage it had. SI stays
-# open until the chains are stitched after global placement.
+# is rebuilt under its own name and in its own module, with the threshold
+# voltage it had. SI stays open until the chains are stitched after global
+# placement.
 set swapped 0
 set swapped_area_before 0
 set swapped_area_after 0
@@ -53,12 +54,13 @@ foreach inst $plain_flops {
   set location [$inst getLocation]
   set status [$inst getPlacementStatus]
   set orient [$inst getOrient]
+  set module [$inst getModule]
 
   incr swapped_area_before [expr {[$master getWidth] * [$master getHeight]}]
   incr swapped_area_after [expr {[$scan_master getWidth] * [$scan_master getHeight]}]
 
   odb::dbInst_destroy $inst
-  set scan_inst [odb::dbInst_create $scan_block $scan_master $name]
+  set scan_inst [odb::dbInst_create $scan_block $scan_master $name 0 $module]
   [$scan_inst findITerm D] connect $data_net
   [$scan_inst findITerm CLK] connect $clock_net
   if {$output_net ne "NULL"} {

@@ -26,6 +26,7 @@ foreach entry [$table getValue] {
 
 set by_module 0
 set by_place 0
+set by_column 0
 foreach inst [$block getInsts] {
   if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
     continue
@@ -61,16 +62,34 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest NULL
+  set nearest_distance {}
   foreach {group patterns} $fences {
     set region [lindex [[$group getRegion] getBoundaries] 0]
-    if {$x > [$region xMin] && $x < [$region xMax] && $y > [$region yMin] && $y < [$region yMax]} {
-      $group addInst $inst
-      incr by_place
-      break
+    if {$x <= [$region xMin] || $x >= [$region xMax]} {
+      continue
+    }
+    set distance [expr {max([$region yMin] - $y, $y - [$region yMax], 0)}]
+    if {$nearest eq "NULL" || $distance < $nearest_distance} {
+      set nearest $group
+      set nearest_distance $distance
     }
   }
+  if {$nearest eq "NULL"} {
+    continue
+  }
+
+  # Port buffers of the south pins can stand over a lower tile, below the
+  # pocket, where the placer saw free space. Above or below a pocket there is
+  # no site but the pocket's, so such a cell joins the pocket nearest in y.
+  $nearest addInst $inst
+  if {$nearest_distance == 0} {
+    incr by_place
+  } else {
+    incr by_column
+  }
 }
-utl::info FLW 998 "top detail place: $by_module cells join the fence of their module, $by_place the pocket they stand in"
+utl::info FLW 998 "top detail place: $by_module cells join the fence of their module, $by_place the pocket they stand in, $by_column the pocket above or below them"
 
 # Repair leaves some buffers of a fenced module outside its pocket. Once one
 # cell of a group finds no site, the legalizer places the whole group again

@@ -70,9 +70,10 @@ export PLACE_DENSITY = 0.55
 export MIN_PLACE_STEP_COEF = 0.95
 export MAX_PLACE_STEP_COEF = 1.03
 
-# With scan flops in the fences, the timing-driven reweighting at an overflow
-# of 0.5 inflated the cells by 5% and the placer diverged (GPL-0307). Timing
-# is repaired after legalization and again after the clock tree.
+# With the scan flops in place, the timing-driven reweighting at an overflow
+# of about 0.45 inflated the cells by 5% and the top-level region, the spine
+# and channels, diverged in the next ten iterations (GPL-0307). Timing is
+# repaired after legalization and again after the clock tree.
 export GPL_TIMING_DRIVEN = 0
 
 # Fences by RTL module, as the specification's floorplan table puts them. An
