@@ -4,11 +4,11 @@ export TMPDIR ?= /tmp
 include flow/tile/tile.mk
 include flow/top/top.mk
 
-.PHONY: all test ci model-check bench mutants coverage tile-views-early top-early signoff signoff-tile signoff-top views clean
+.PHONY: all test ci model-check bench mutants coverage tile-views-early top-early signoff signoff-tile signoff-top own-checks handoff views clean
 
 all: signoff
 
-views: tile-views
+views: handoff
 
 # CHECKS ON EVERY LANDING
 test: ci
@@ -47,13 +47,50 @@ top-early: tile-views-early
 		--out build/ci/top_early
 
 # SIGN-OFF
-signoff: signoff-tile signoff-top
+# Both levels from a clean checkout to GDS, the sign-off command at each, and
+# the project's own checks.
+include flow/signoff.mk
+
+T := build/tile/results/asap7/adt_tile/base
+SRAM_MODELS := $(foreach sram,fakeram_256x128 fakeram7_128x64 fakeram7_256x32,--model rtl/models/$(sram).sv)
+
+signoff: signoff-tile signoff-top own-checks
 
 signoff-tile: tile-views
 	signoff run signoff/adt_tile.toml
 
-signoff-top: signoff-tile top-place
+signoff-top: signoff-tile top-views
 	signoff run signoff/adt_top.toml
+
+own-checks: signoff-top
+	CHECK_LEVEL=tile CHECK_RESULTS=$(TILE_RESULTS) CHECK_CONFIG=flow/tile/config.mk \
+		openroad -no_init -exit scripts/check_floorplan.tcl
+	openroad -no_init -exit -python scripts/check_top_floorplan.py --odb $(TOP_RESULTS)/3_place.odb \
+		--fences "$(TOP_FENCES)"
+	openroad -no_init -exit -python scripts/check_l_overlap.py --odb $(TOP_RESULTS)/6_final.odb
+	$(MAKE) slvt-check flat-timing
+	python3 scripts/scan_shift.py --netlist $(T)/6_final.v --chains $(TILE_VIEWS)/adt_tile.chains --top adt_tile \
+		--work build/own_checks/scan_tile --threads 4
+	python3 scripts/scan_shift.py --netlist $(TOP_RESULTS)/6_final.v --netlist $(T)/6_final.v $(SRAM_MODELS) \
+		--chains $(TOP_VIEWS)/adt_top.chains --top adt_top --work build/own_checks/scan_top --threads 4
+	python3 scripts/four_state.py --netlist $(T)/6_final.v --top adt_tile --work build/own_checks/four_state_tile
+	python3 scripts/four_state.py --netlist $(TOP_RESULTS)/6_final.v --netlist $(T)/6_final.v $(SRAM_MODELS) \
+		--top adt_top --work build/own_checks/four_state_top
+	$(TOP_GEOMETRY) TOP_RESULTS=$(TOP_RESULTS) ADT_ROOT=$(CURDIR) \
+		openroad -no_init -exit flow/scripts/top_spine_cuts.tcl
+
+# HAND-OFF
+# Every view that chip integration takes, gathered in one folder.
+HANDOFF := build/handoff
+
+handoff: tile-views top-views
+	mkdir -p $(HANDOFF)/adt_tile $(HANDOFF)/adt_top
+	cp $(T)/6_final.gds $(T)/6_final.v $(T)/6_final.spef $(HANDOFF)/adt_tile/
+	cp $(TILE_VIEWS)/adt_tile.lef $(TILE_VIEWS)/adt_tile.chains $(TILE_VIEWS)/adt_tile_*.lib $(HANDOFF)/adt_tile/
+	cp constraints/adt_tile*.sdc $(HANDOFF)/adt_tile/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/adt_top/
+	cp $(TOP_VIEW_FILES) $(HANDOFF)/adt_top/
+	cp constraints/adt_top*.sdc $(HANDOFF)/adt_top/
 
 clean: tile-clean top-clean
 	rm -rf build/ci build/signoff

@@ -42,22 +42,29 @@ namespace eval top {
   variable notch_width
   variable notch_depth
   variable spine_height $::env(SPINE_HEIGHT)
-  variable channel_width $::env(CHANNEL_WIDTH)
   variable margin $::env(DIE_MARGIN)
-  variable column_pitch [expr {$tile_width + $channel_width}]
+
+  # Tiles stand on multiples of 0.432 um, the common multiple of the M3 and
+  # M5 track pitches and the site width, so that their pins on M3 and M5 lie
+  # on the top's tracks. Off that grid the router found no access point for
+  # some of them (DRT-0073). The west margin and the channels give way.
+  variable align 0.432
+  variable margin_x [expr {ceil(round($margin / $align * 1000) / 1000.0) * $align}]
+  variable column_pitch [expr {floor(round(($tile_width + $::env(CHANNEL_WIDTH)) / $align * 1000) / 1000.0) * $align}]
+  variable channel_width [expr {$column_pitch - $tile_width}]
   variable lower_y $margin
   variable spine_bottom [expr {$margin + $tile_height}]
   variable spine_top [expr {$spine_bottom + $spine_height}]
   variable upper_y $spine_top
   variable pocket_bottom [expr {$spine_bottom - $notch_depth}]
   variable pocket_top [expr {$spine_top + $notch_depth}]
-  variable die_width [expr {2 * $margin + 4 * $tile_width + 3 * $channel_width}]
+  variable die_width [expr {2 * $margin_x + 4 * $tile_width + 3 * $channel_width}]
   variable die_height [expr {2 * $margin + 2 * $tile_height + $spine_height}]
   variable sram_gap 1.08
 }
 
 proc column_x {column} {
-  return [expr {$::top::margin + $column * $::top::column_pitch}]
+  return [expr {$::top::margin_x + $column * $::top::column_pitch}]
 }
 
 # Pocket c as {x0 y0 x1 y1} in um: both notches of column c and the spine.

@@ -88,8 +88,38 @@ export TOP_FENCES = P0:adt_event_input \
                     P2:adt_sram_centroid,adt_centroid_stage,adt_regfile,adt_bist,adt_control
 export TOP_SOUTH_END = 5.4
 
+# TIMING CORNERS
+# Every repair step after placement sees SS and FF together, with the tile's
+# and the SRAMs' views at each, so that hold is repaired at FF.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/adt_tile_ss.lib \
+                        $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/adt_tile_ff.lib \
+                        $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export HOLD_SLACK_MARGIN = 10
+
+# CLOCK TREE
+# The trunk, taps and trims are ours (top_pre_cts.tcl, top_post_cts.tcl).
+# The constraints are read again after the tree, and the flow has unset
+# SDC_FILE by then, so the path is kept under a name of our own.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Without -obstruction_aware the builder put leaf buffers of P1 over the
+# upper tile at the core's north edge, where the flow's legalizer found no
+# site for them (DPL-0036).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -obstruction_aware
+export PRE_CTS_TCL = $(ADT_ROOT)/flow/scripts/top_pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ADT_ROOT)/flow/scripts/top_post_cts.tcl
+export TOP_FLOW_SDC = $(SDC_FILE)
+
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(ADT_ROOT)/flow/scripts/top_grt_layers.tcl
+
+# GDS
+# The tile's own GDS goes into the merge. The SRAMs are abstracts without a
+# layout, which the platform allows.
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(ADT_ROOT)/flow/scripts/top_set_rc.tcl

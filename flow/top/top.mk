@@ -5,6 +5,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/adt_top/base
 
 # The tile's own LEF and Liberty, as the tile's flow writes them.
 TOP_TILE_VIEWS ?= $(CURDIR)/build/tile/views
+TOP_TILE_GDS ?= $(CURDIR)/build/tile/results/asap7/adt_tile/base/6_final.gds
 
 # The platform's list of barred cells is repeated, because a list given to
 # make replaces it. DFFHQx4 is barred so that every flop maps to DFFHQNx1,
@@ -32,6 +33,7 @@ TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
 	FLOW_VARIANT=base \
 	NUM_CORES=$(TOP_CORES) \
 	TOP_TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) \
+	TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # The floorplan's own sizes, from the flow's configuration, for the scripts
@@ -43,31 +45,65 @@ TOP_GEOMETRY = $(foreach name,SPINE_HEIGHT CHANNEL_WIDTH DIE_MARGIN,\
 TOP_FENCES := $(shell sed -n '/^export TOP_FENCES/,/[^\\]$$/p' flow/top/config.mk | \
 	sed -e 's/^export TOP_FENCES = //' -e 's/\\$$//')
 
-.PHONY: top-synth top-floorplan top-global-place top-stitch top-place top-cuts top-check top-overlap-fault top-picture top-clean
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-final top-cuts top-check top-overlap-fault top-picture top-clean
+
+# STAGES
+# As at the tile, a stage runs only when the content of its inputs changed,
+# and a stage's hash counts among the next stage's inputs. The tile's views
+# and GDS are inputs of the top.
+TOP_STAMPS := $(TOP_WORK)/stamps
+top_stage = scripts/stage.py --stamp $(TOP_STAMPS)/$(1).sha --words "$(TOP_DONT_USE)" $(TOP_CORES) \
+	--inputs $(2) --outputs $(addprefix $(TOP_RESULTS)/,$(3)) --
 
 top-synth: $(TOP_TECH_LEF) $(TOP_TILE_VIEWS)/adt_tile.lef
-	$(TOP_FLOW) synth
+	$(call top_stage,synth,rtl/common/*.sv rtl/top/*.sv flow/top/config.mk constraints/adt_top.sdc \
+		$(TOP_TILE_VIEWS)/adt_tile.lef $(TOP_TILE_VIEWS)/adt_tile_ss.lib flow/scripts/top_overlap.tcl,\
+		1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc) $(TOP_FLOW) synth
 	flow/scripts/top_cells.py $(TOP_RESULTS)/1_2_yosys.v
 
 top-floorplan: top-synth
-	$(TOP_FLOW) floorplan
+	$(call top_stage,floorplan,$(TOP_STAMPS)/synth.sha flow/scripts/top_die.tcl flow/scripts/top_geometry.tcl \
+		flow/scripts/top_pins.tcl flow/scripts/top_macros.tcl flow/scripts/top_rows.tcl flow/scripts/top_pdn.tcl \
+		flow/scripts/top_stage_b.tcl flow/scripts/scan_swap.tcl,\
+		2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb \
+		2_floorplan.odb 2_floorplan.sdc) $(TOP_FLOW) floorplan
 
 top-global-place: top-floorplan
-	$(TOP_FLOW) $(TOP_RESULTS)/3_4_place_resized.odb
+	$(call top_stage,global_place,$(TOP_STAMPS)/floorplan.sha flow/scripts/top_gpl_l.tcl \
+		flow/scripts/top_fences.tcl flow/scripts/top_gpl_release.tcl,\
+		3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb) \
+		$(TOP_FLOW) $(TOP_RESULTS)/3_4_place_resized.odb
 
-# SCAN CHAINS
+# SCAN CHAINS AND LEGALIZATION
 # The chains are stitched by placement between global placement and
 # legalization, and traced again from the finished layout for the hand-off.
-TOP_TILE_CHAINS = $(abspath $(TOP_TILE_VIEWS))/adt_tile.chains
-
-top-stitch: top-global-place
-	TOP_RESULTS=$(TOP_RESULTS) ADT_ROOT=$(CURDIR) TILE_CHAINS=$(TOP_TILE_CHAINS) \
-		openroad -no_init -exit flow/scripts/top_scan_step.tcl
-
 # Legalization is the project's own step (flow/scripts/top_detail_place.tcl),
 # since the flow's stops on the tiles' bounding boxes.
-top-place: top-stitch
-	TOP_RESULTS=$(TOP_RESULTS) openroad -no_init -threads $(TOP_CORES) -exit flow/scripts/top_detail_place.tcl
+TOP_TILE_CHAINS = $(abspath $(TOP_TILE_VIEWS))/adt_tile.chains
+
+top-place: top-global-place
+	$(call top_stage,place,$(TOP_STAMPS)/global_place.sha $(TOP_TILE_CHAINS) flow/scripts/top_scan_step.tcl \
+		flow/scripts/top_scan_stitch.tcl flow/scripts/top_detail_place.tcl,\
+		3_4_place_stitched.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc) \
+		bash -c 'TOP_RESULTS=$(TOP_RESULTS) ADT_ROOT=$(CURDIR) TILE_CHAINS=$(TOP_TILE_CHAINS) \
+			openroad -no_init -exit flow/scripts/top_scan_step.tcl && \
+			TOP_RESULTS=$(TOP_RESULTS) openroad -no_init -threads $(TOP_CORES) -exit flow/scripts/top_detail_place.tcl'
+
+# The clock tree is a step of our own (flow/scripts/top_cts.tcl) in the
+# flow's environment, and the flow's own steps follow from global route on.
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_STAMPS)/place.sha flow/scripts/top_cts.tcl flow/scripts/top_pre_cts.tcl \
+		flow/scripts/top_post_cts.tcl $(TOP_TILE_VIEWS)/adt_tile_ff.lib,4_1_cts.odb 4_cts.odb 4_cts.sdc) \
+		$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+
+top-grt: top-cts
+	$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: top-grt
+	$(TOP_FLOW) $(TOP_RESULTS)/5_route.odb
+
+top-final: top-route
+	$(TOP_FLOW) $(TOP_RESULTS)/6_final.gds
 
 top-cuts: top-place
 	$(TOP_GEOMETRY) TOP_RESULTS=$(TOP_RESULTS) ADT_ROOT=$(CURDIR) \
@@ -96,3 +132,39 @@ top-picture: top-place
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+
+# VIEWS
+# The chain definitions are traced from the routed top. LEF and each
+# corner's Liberty are written in sessions of their own.
+TOP_FINAL := $(TOP_RESULTS)/6_final.odb
+TOP_VIEWS := $(TOP_WORK)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/adt_top.lef $(TOP_VIEWS)/adt_top.chains $(TOP_VIEWS)/adt_top_bist.svf \
+                  $(foreach corner,ss ff,$(TOP_VIEWS)/adt_top_$(corner).lib)
+
+.PHONY: top-views top-view-files
+
+top-views: top-final
+	$(MAKE) top-view-files
+
+top-view-files: $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS)/adt_top.lef: $(TOP_FINAL)
+	mkdir -p $(TOP_VIEWS)
+	printf 'read_db %s\nwrite_abstract_lef -bloat_occupied_layers %s\n' $(TOP_FINAL) $@ | openroad -no_init -exit
+	test -s $@
+
+$(TOP_VIEWS)/adt_top.chains: $(TOP_FINAL) flow/scripts/top_scan_chains.tcl $(TOP_TILE_CHAINS)
+	mkdir -p $(TOP_VIEWS)
+	SCAN_DB=$(TOP_FINAL) SCAN_CHAIN_FILE=$@ TILE_CHAINS=$(TOP_TILE_CHAINS) \
+		openroad -no_init -exit flow/scripts/top_scan_chains.tcl
+
+$(TOP_VIEWS)/adt_top_bist.svf: scripts/bist_svf.py
+	mkdir -p $(TOP_VIEWS)
+	python3 scripts/bist_svf.py --out $@
+
+$(TOP_VIEWS)/adt_top_%.lib: $(TOP_FINAL) $(TOP_RESULTS)/6_final.spef flow/scripts/top_liberty.tcl \
+		constraints/adt_top_view.sdc constraints/adt_top.sdc
+	mkdir -p $(TOP_VIEWS)
+	TOP_DB=$(TOP_FINAL) TOP_SPEF=$(TOP_RESULTS)/6_final.spef TOP_VIEWS=$(TOP_VIEWS) \
+	TOP_TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) TOP_CORNER=$(shell echo $* | tr a-z A-Z) \
+		openroad -no_init -threads $(TOP_CORES) -exit flow/scripts/top_liberty.tcl
