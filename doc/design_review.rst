@@ -161,3 +161,21 @@ column.
      - L is derived from the 220-cycle wait (specification, Latency).
      - Bench ``input`` (last beats at frame cycles 203 and 204) and the
        phase drift in ``workload``.
+   * - S5
+     - The top's global route with BIST comparing the weight SRAM's 128-bit
+       read data in P2 and the centroid stage A in P1: 39,058 overflow, with
+       read data of both SRAMs crossing the P1 cut.
+     - high
+     - Each SRAM wrapper compares its own read data for BIST and returns one
+       mismatch bit, and the centroid stage A stands beside its SRAM in P2.
+     - Bench ``bist`` (6,611 cycles), coverage and mutants on that RTL;
+       global route of ``runs/top_route_01.rst``.
+   * - S6
+     - The bias bank's 48-entry read multiplexers beside the weight SRAM in
+       P1: at the fifth global-route iteration, 40,687 of the vertical and
+       16,097 of the horizontal overflow counts in the congestion report
+       name its nets, all between x = 140 and 200 um.
+     - high
+     - The bias bank moves to P0, which holds only the event input and has
+       no SRAM. Its 128-bit header crosses the P0 cut, which carried 109 nets.
+     - Global route of ``runs/top_route_01.rst``.

@@ -340,8 +340,10 @@ The biases and thresholds are not kept in the register file but beside the
 logic that reads them, in two banks. The register file decides whether a
 write is allowed and sends each bank an entry index, the write data and a
 write strobe, and the bank returns the entry at that index for a register
-read. The bias bank (``adt_bias_bank``) is placed in P1 beside stage A and
-gives the sequencer the eight biases of a header for its 3-bit group number.
+read. The bias bank (``adt_bias_bank``) is placed in P0 and gives the
+sequencer the eight biases of a header for its 3-bit group number. It stood
+in P1 beside stage A at first, where its 48-entry read multiplexers, beside
+the weight SRAM, overflowed global routing, and P0 has the most free room.
 The threshold bank (``adt_threshold_bank``) is placed in P3 beside the
 collection and returns the threshold of a nearest-centroid index two cycles
 later, selecting the row of eight in the first cycle and the column in the
@@ -445,6 +447,16 @@ boundary or passes from one clock's flops to another's. Synchronizers, reset
 synchronizers and the TAP stay off the chains, and the TAP and register port
 are tested through their protocols.
 
+The slices are cut by count, so where the flops crowd in P3 several chains
+take their slice there, away from their own column. Within a slice the
+``reg_clk`` flops come first, with a lockup latch where the clock changes,
+and two more latches sit before each tile chain. Every lockup latch is
+clocked from the clock port of the element that launches into it, ahead of
+any clock gate, since the gates are open during shift. The chain
+definitions are traced from the routed top into ``adt_top.chains``, one line
+a chain, with tile segments as ``TILE:CHAIN:LENGTH``. A latch adds no shift
+cycle, so a chain's length counts flops only.
+
 Memory BIST
 -----------
 
@@ -502,7 +514,10 @@ Floorplan
 The die holds two rows of four tiles about a horizontal spine. The upper row
 is placed R0 and the lower row MX, so the notches of the two tiles of a
 column face each other across the spine and form one pocket. Spine and
-column channels are at most 10 um wide.
+column channels are at most 10 um wide. The spine is 9.99 um tall and the
+column channels are 5.346 um wide, because every tile stands on a multiple
+of 0.432 um in x, the common multiple of the M3 and M5 track pitches and the
+site width. The tile's pins on M3 and M5 then lie on the top's tracks.
 
 The tile is an L. Its bounding box loses a quarter at the corner on the spine
 side and the west end. The notch is 40 um deep, so a pocket (two notches and
@@ -515,8 +530,8 @@ L-shaped core at floorplan.
 ======  ==========================================================
 pocket  holds
 ======  ==========================================================
-P0      event input, assembly buffer and slot logic, event bus
-P1      weight SRAM (upright, pins east), stage A, sequencer, biases
+P0      event input, assembly buffer and slot logic, event bus, biases
+P1      weight SRAM (upright, pins east), stage A, sequencer
 P2      centroid SRAM, stage A, register file, BIST controller
 P3      spy buffer, result collection, thresholds, release queue
 ======  ==========================================================
@@ -536,6 +551,13 @@ which sit at the notch corner, and its pocket's flops, which are balanced to
 the tiles' internal insertion delay. The SRAM clock pins are joined to the
 register tree after clock tree synthesis.
 
+Below each tap, one root feeds the pocket's flops and one the flops in the
+spine east of the pocket, under the tile pins. The tree builder builds the
+trees below these roots, and delay buffers then bring every group of flops
+to the tile pins' arrival plus the tile's insertion delay (246 ps at SS, from
+the tile's Liberty view). Each SRAM has its own clock buffer in its pocket's
+tree, trimmed to the flops' arrival.
+
 Power
 -----
 
@@ -544,3 +566,13 @@ under the bumps, M7 straps join it to the tiles' M6 straps, and the tiles use
 M1 and M2 rails with M5 and M6 straps. The 3% static drop at 1.25 times peak
 power is 2.4% at the workload's power, and it is split 0.4% in the tile and
 2.0% in the top, since the drops add.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5d98df5. The last changes before it came from
+the top's global route: BIST compares read data inside each SRAM wrapper, and
+the centroid stage A stands beside its SRAM. At that commit the bench passes
+every run, and coverage is 100% of lines and 100% of branches. From here on
+an RTL change needs a reason from a report, a review or a failing test, and
+the commit and run record that make it name that reason.

@@ -49,8 +49,13 @@ def main():
         print(f"stage: {os.path.basename(options.stamp)} is current")
         return 0
 
+    # The flow's own make goes by dates, so outputs of changed inputs are
+    # removed first, or it would find them current and do nothing.
     if os.path.exists(options.stamp):
         os.remove(options.stamp)
+    for name in options.outputs:
+        if os.path.exists(name):
+            os.remove(name)
     result = subprocess.run(command)
     if result.returncode != 0:
         return result.returncode

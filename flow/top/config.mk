@@ -81,8 +81,8 @@ export GPL_TIMING_DRIVEN = 0
 # it, so adt_control, last, takes only what no other pocket claimed.
 # P2_south is the south end of P2, TOP_SOUTH_END deep, above the register
 # port and TAP pins.
-export TOP_FENCES = P0:adt_event_input \
-                    P1:adt_sram_weight,adt_sequencer,adt_bias_bank \
+export TOP_FENCES = P0:adt_event_input,adt_bias_bank \
+                    P1:adt_sram_weight,adt_sequencer \
                     P3:adt_sram_spy,adt_collect,adt_threshold_bank,adt_release_queue,adt_batch_table \
                     P2_south:adt_reg_port,adt_tap \
                     P2:adt_sram_centroid,adt_centroid_stage,adt_regfile,adt_bist,adt_control
@@ -99,15 +99,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/adt_tile_ff.lib \
 export HOLD_SLACK_MARGIN = 10
 
 # CLOCK TREE
-# The trunk, taps and trims are ours (top_pre_cts.tcl, top_post_cts.tcl).
+# The trunk, taps and trims are ours (top_pre_cts.tcl, top_post_cts.tcl),
+# and so is the step around the tree builder (top_cts.tcl), which takes the
+# flow's arguments from CTS_ARGS.
 # The constraints are read again after the tree, and the flow has unset
 # SDC_FILE by then, so the path is kept under a name of our own.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-
-# Without -obstruction_aware the builder put leaf buffers of P1 over the
-# upper tile at the core's north edge, where the flow's legalizer found no
-# site for them (DPL-0036).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -obstruction_aware
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL = $(ADT_ROOT)/flow/scripts/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ADT_ROOT)/flow/scripts/top_post_cts.tcl

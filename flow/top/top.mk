@@ -96,13 +96,16 @@ top-cts: top-place
 		flow/scripts/top_post_cts.tcl $(TOP_TILE_VIEWS)/adt_tile_ff.lib,4_1_cts.odb 4_cts.odb 4_cts.sdc) \
 		$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts.tcl RUN_LOG_NAME_STEM=4_1_cts
 
+# The flow's do- targets run a step without looking at the dates of the
+# steps before it, which our own steps wrote.
 top-grt: top-cts
-	$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_1_grt
 
 top-route: top-grt
-	$(TOP_FLOW) $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
+	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) $(TOP_RESULTS)/6_final.gds
 
 top-cuts: top-place

@@ -1,0 +1,115 @@
+Top route 01
+============
+
+.. image:: img/top_route_01.png
+   :width: 600
+
+The third round of ``adt_top``, the first to go past global placement. It
+starts from the RTL of commit 5d98df5, in which no SRAM's read data leaves
+its pocket: the weight and spy wrappers compare their own read data for BIST
+and return one mismatch bit, and the centroid stage A is a module of its own
+(``adt_centroid_stage``) fenced in P2 beside its SRAM. The bench passed 10 of
+10 runs on that RTL, coverage stayed at 100% of lines and branches, and the
+mutants gave 29 of 30 and 20 of 20 with the same survivor as before. The top
+reads the routed tile's views (``build/tile/views``, written one corner a
+session). The figures below come from the layout of commit 845e5ad and the
+configuration changes named with them.
+
+Global placement
+----------------
+
+The top's flops are now swapped to scan flops after floorplan, as in the
+tile. Three global placements diverged before one converged::
+
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and
+    increasing relative to minimum,and the HPWL has significantly worsened.
+
+The first cause was our own swap script. It rebuilt each flop in the top
+module, so the fences found only 7,802 cells in P3 where there are 10,473,
+and the 6,041 scan flops were left to the spine and channels, whose free
+area could not hold them. ``scan_swap.tcl`` now rebuilds each flop in its
+own module (``dbInst_create`` with the module), and the fences hold them
+again. With the flops fenced, the timing-driven reweighting still inflated
+the cells by 5% near an overflow of 0.45 and the spine region diverged ten
+iterations later (HPWL +34% in one step), so ``GPL_TIMING_DRIVEN`` is 0 and
+timing is repaired after legalization and after the clock tree. The top
+then converged in 186 s, and in 390 s once the tiles moved onto the track
+grid (below).
+
+Scan stitching and legalization
+-------------------------------
+
+``top_scan_stitch.tcl`` runs between global placement and legalization::
+
+    [INFO FLW-1109] top scan stitch: 6041 scan flops by clock: clk 5958 reg_clk 83
+    [INFO FLW-1115] top scan stitch: 32 chains of 1185 to 1187 flops (mean 1185.8, spread 2, 0.10% from the mean at most), 67 lockup latches
+
+The legalizer now keeps the fences. It never puts a cell of no group on a
+site of a region, and it looks only 27 um away, so port buffers and repair
+buffers that belong to no group failed (DPL-0036). Each such cell joins the
+fence of its module, or the pocket it stands in, or, for the port buffers of
+the south pins that the placer left over a lower tile, the pocket above it::
+
+    [INFO FLW-0998] top detail place: 333 cells join the fence of their module, 729 the pocket they stand in, 44 the pocket above or below them
+    [INFO FLW-0995] top detail place: check_placement has 8 padding failures on tiles and 0 others
+
+``check_top_floorplan.py`` passes (0 faults, every fenced cell in its
+pocket) and ``check_l_overlap.py`` passes. Stage B's search for a free spot
+is clamped to the row ends, since the wider scan flop of ``bc_weight[127]``
+no longer fitted at the die's east end (FLW-0972 before).
+
+Clock tree
+----------
+
+The stock tree builder, tried on an earlier placement, spread the top's
+flops over 219 ps and put clock gates on the early macro tree. The tree is
+therefore built as the specification's clocking section describes: our own
+trunk and taps, the builder below the pocket and strip roots, and delay
+trims to the tiles' insertion delay. The builder keeps its buffers out of
+every block's bounding box, and a tile's box covers the pocket in its notch,
+so it moved the pockets' leaf buffers to the channels and to the core's
+north edge, where the flow's legalizer failed (DPL-0036 on
+``clkbuf_leaf_17_clk_pocket_1_regs`` at y = 149.31 um). The step is now
+ours (``top_cts.tcl``), and it moves each of the builder's buffers to the
+centre of its loads before legalization::
+
+    [INFO FLW-1130] top clock: 724 moves of the tree builder's buffers to their loads
+    [INFO FLW-0991] top clock: 596 clk_trim buffers in 166 groups
+    [INFO RSZ-0032] Inserted 3476 hold buffers.
+    worst slack max -29.29
+    worst slack min 7.34
+
+The insertion delay at the top's flops is about 700 ps at SS, about three
+quarters of the period, made of the tile's 246 ps, the builder's balancing of
+gated branches and the trims. Most of the 3,476 hold buffers sit on scan
+paths (flop QN to SI).
+
+Tile pins off the track grid
+----------------------------
+
+The first global route stopped at pin access::
+
+    [ERROR DRT-0073] No access point for u_tile_1/bc_centroid[0] (adt_tile).
+    [ERROR DRT-0073] No access point for u_tile_0/bc_centroid[11] (adt_tile).
+
+Tiles stood at x = 1.08 + 135.27 c um, which is a multiple of neither the
+M3 pitch (0.036 um) nor the M5 pitch (0.048 um), so every tile pin lay off
+the top's tracks and eight of them had no access point. Taking the supply
+vias out beside the pins (264 of them, a trial on the failed database)
+changed nothing, and that trial is not kept. The tiles now stand on
+multiples of 0.432 um, the west margin is 1.296 um and the channels are
+5.346 um (``top_geometry.tcl``), and the next global route found an access
+point for every pin.
+
+Global route
+------------
+
+Not finished when this record was written.
+
+Not done
+--------
+
+- Detailed routing, fill, GDS, IR drop, the top's views and ``signoff run``
+  at the top.
+- Skew at the top's flops was 52 ps at SS on the trial placement (target
+  about 30 ps). It was not measured on this round.
