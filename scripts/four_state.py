@@ -4,7 +4,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_sim import ROOT, fail, model_files, module_ports, read_text, run  # noqa: E402
+from netlist_sim import ROOT, distinct_names, fail, model_files, module_ports, read_text, run  # noqa: E402
 
 TOOL = "four_state"
 
@@ -90,7 +90,7 @@ def main():
         "iverilog", "-g2012", "-o", str(image), "-s", "four_state_tb", f"-Pfour_state_tb.CYCLES={args.cycles}",
         "-I", str(work), str(ROOT / "tb/netlist/four_state_tb.sv"),
     ]
-    command += [str(path) for path in models + args.model + args.netlist]
+    command += [str(path) for path in models + args.model + distinct_names(TOOL, args.netlist, work)]
     started = time.time()
     run(TOOL, command, work / "build.log", args.timeout)
     built = time.time()

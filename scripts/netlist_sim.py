@@ -131,6 +131,31 @@ def model_files(tool, netlists, models, out_dir):
     return kit
 
 
+def distinct_names(tool, netlists, out_dir):
+    """Copies of the netlists in which no instance shares its name with a net.
+
+    The clock tree names a buffer and its output net alike, which Verilog
+    allows and a simulator that compiles to C does not.
+    """
+    need_files(tool, netlists)
+    copies = []
+    for number, path in enumerate(netlists):
+        text = read_text(path)
+        nets = set(re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?([A-Za-z_][\w$]*)\s*;", text, re.M))
+        clash = re.compile(r"^(\s*[A-Za-z_][\w$]*\s+)([A-Za-z_][\w$]*)(\s*\()", re.M)
+
+        def rename(match):
+            name = match.group(2)
+            if name in nets:
+                return f"{match.group(1)}{name}_cell{match.group(3)}"
+            return match.group(0)
+
+        copy = Path(out_dir) / f"netlist_{number}_{Path(path).name}"
+        copy.write_text(clash.sub(rename, text))
+        copies.append(copy)
+    return copies
+
+
 def run(tool, command, log, timeout):
     """Run a command with its output in log; a failure, crash or time-out fails the check."""
     with open(log, "w") as handle:

@@ -6,7 +6,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist_sim import ROOT, fail, model_files, module_ports, need_files, read_text, run  # noqa: E402
+from netlist_sim import ROOT, distinct_names, fail, model_files, module_ports, need_files, read_text, run  # noqa: E402
 
 TOOL = "scan_shift"
 
@@ -135,7 +135,7 @@ def main():
         "-o", "scan_shift", f"+incdir+{work}",
         str(ROOT / "tb/netlist/scan_shift_tb.sv"),
     ]
-    command += [str(path) for path in models + args.model + args.netlist]
+    command += [str(path) for path in models + args.model + distinct_names(TOOL, args.netlist, work)]
     started = time.time()
     run(TOOL, command, work / "build.log", args.timeout)
     built = time.time()

@@ -76,6 +76,12 @@ export MAX_PLACE_STEP_COEF = 1.03
 # repaired after legalization and again after the clock tree.
 export GPL_TIMING_DRIVEN = 0
 
+# With the bias bank in P0, P1 holds only 240 um2 of cells, and its overflow
+# settled at 0.12, above the stock target of 0.10, while the density penalty
+# grew until the step length was NaN (GPL-0305). The legalizer takes the
+# last few percent.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.15
+
 # Fences by RTL module, as the specification's floorplan table puts them. An
 # instance goes to the first fence that names its module or a module above
 # it, so adt_control, last, takes only what no other pocket claimed.

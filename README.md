@@ -9,34 +9,37 @@ copies of one L-shaped tile (`adt_tile`) under a top (`adt_top`) that holds
 the weight, centroid and spy-buffer SRAMs, the registers, memory BIST and an
 IEEE 1149.1 TAP.
 
-![Placed top](runs/img/top_place_02.png)
+![Top after its clock tree](runs/img/top_route_01.png)
 
 The design is **not signed off** as a whole. The tile (`adt_tile`) is
-routed and signed off: its third full run gave `SIGNOFF PASS adt_tile` on
-the layout built at commit 296929d, with the configuration and records of commit 9bc6062 (`runs/tile_route_01.rst`). The top is placed and globally routed but
-overflows, and has no clock tree, scan stitching or routing yet. Every open
-item is listed below and in `signoff/pending`.
+routed and signed off: `signoff run` in full gave `SIGNOFF PASS adt_tile`
+on the layout built at commit 296929d, run again on the configuration of
+commit 5d98df5 with the same figures (`runs/tile_route_01.rst`). The top is
+placed, scan-stitched and clock-tree built, and its global route is the open
+problem (`runs/top_route_01.rst`). The RTL is frozen at commit 5d98df5. Every
+open item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| frame, cycles per batch of eight | at most 212 | 212 | signoff bench, `workload` run |
-| latency, identical for every event | at most 560 | 539 | signoff bench, every run |
-| BIST through the TAP | at most 30,000 cycles | 6,611 | signoff bench, `bist` run |
-| line and branch coverage | 90% | 100%, 100% | signoff coverage at the top |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top) | signoff mutants at the top |
+| frame, cycles per batch of eight | at most 212 | 212 | signoff bench, `workload` run, commit 5d98df5 |
+| latency, identical for every event | at most 560 | 539 | signoff bench, every run, commit 5d98df5 |
+| BIST through the TAP | at most 30,000 cycles | 6,611 | signoff bench, `bist` run, commit 5d98df5 |
+| line and branch coverage | 90% | 100%, 100% | signoff coverage at the top, commit 5d98df5 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top) | signoff mutants at the top, commit 5d98df5 |
 | tile setup and hold, every mode | 0 ps or better | SS setup +0.9 ps, FF hold +7.5 ps | `runs/tile_route_01.rst` |
 | tile IR drop | 0.4% | 0.27% (VSS), 0.24% (VDD) | `runs/tile_route_01.rst` |
 | tile DRC, LVS | no class beyond a stock block's, clean | pass, pass | `runs/tile_route_01.rst` |
 | tile cells | about 24,000 (limit 72,000) | 25,297 synthesized | `runs/tile_place_01.rst` |
 | tile utilization at floorplan | 58% of the L | 58.0% | `runs/tile_place_01.rst` |
-| SLVT share, tile | at most 35% | 15.3% (placed) | `runs/tile_place_01.rst` |
-| top cells of its own | 23,000 planned (limit 39,000) | 23,192 | `runs/top_place_02.rst` |
-| top setup and hold at SS, placed | about -47 ps or better | +50.7 ps, +37.3 ps | `runs/top_place_02.rst` |
-| top global route overflow | none | 39,058 | `runs/top_place_02.rst` |
-| spine cut at P1 | 466 tracks | 459 nets | `runs/top_place_02.rst` |
-| scan chains | 32, within 1% | tile: 8 of 498-499; top not stitched | `runs/tile_place_01.rst` |
+| SLVT share | at most 35% a level | tile 13.9% (routed); top 22.4% of its own cells, 14.7% with the tiles (placed, round 2) | `scripts/check_slvt.py` |
+| tile scan chains | 8, within one flop | 498 and 499, shift simulation passes on the routed netlist | `scripts/scan_shift.py` |
+| top cells of its own | 23,000 planned (limit 39,000) | 22,886 synthesized | `runs/top_route_01.rst` |
+| top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.10%), 67 lockup latches; not yet simulated | `runs/top_route_01.rst` |
+| top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
+| top setup and hold after the clock tree | 0 ps or better | -29.3 ps, +7.3 ps (placement parasitics, both corners) | `runs/top_route_01.rst` |
+| top global route overflow | none | about 54,000 at the fifth iteration (open) | `runs/top_route_01.rst` |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: not run | `runs/tile_route_01.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
@@ -44,19 +47,48 @@ views and abstract models, so the top's timing is an estimate.
 
 ## Open items
 
-- The top's global route overflows between P1 and P2. BIST compares the
-  weight SRAM's 128-bit read data in P2, so it has to move beside the weight
-  SRAM, or its compare into the SRAM wrapper.
-- The top's fences are dropped before legalization, and the top floorplan
-  check fails on the fenced cells left outside their pockets.
-- Top clock tree, scan stitching with lockup latches, routing, IR drop, the
-  scan shift simulation through all 32 chains, flat timing and the four-state
-  simulation are not built yet.
+- The top does not route yet. Its global route overflowed, first on the
+  bias bank's read multiplexers beside the weight SRAM in P1, which now move
+  to P0, and on east-west nets between pockets that the router takes over
+  the tiles, where no horizontal track is free.
+- Routing, GDS, IR drop, the views and `signoff run` at the top, and the
+  own checks that need the routed top (flat timing, the scan shift
+  simulation through all 32 chains, the four-state simulation of the top's
+  final netlist) have not run. Their scripts run on the tile, and each was
+  seen to fail on a bad input.
+- The top's clock tree has about 700 ps of insertion delay at SS and adds
+  about 600 delay buffers, since the top's flops are balanced to the tile
+  pins plus the tile's 246 ps.
+- `signoff` checks of the top that are expected to need a `tool:` row once
+  they run: the macro overlap check compares bounding boxes, so it will
+  report every cell in a pocket; `scripts/check_l_overlap.py` stands in.
 - One mutant survives at the top (`adt_batch_table.sv`, `collect_valid[3]`
   inverted). We read the code and did not simulate this: the inverted
   output also feeds the register's hold path, so the stored bit alternates
   every cycle, and the collection reads it at a fixed even distance from the
   frame end, where it comes out right. No bench run has caught it.
+
+## Own checks
+
+`make signoff` runs these besides `signoff run` at each level. Each was seen
+to fail once on a bad input (a cut chain, an undriven output, a tighter
+period, a wrong SPEF, a 5% limit, a cell moved into an L).
+
+| check | script | state |
+|---|---|---|
+| scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass, 498 and 499, spread 0.20%; top: not run on a routed netlist |
+| no control output unknown after reset | `scripts/four_state.py` (Icarus) | tile: pass; top: pass on its synthesized netlist with the routed tile |
+| flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | not run: needs the routed top |
+| SLVT share a level | `scripts/check_slvt.py` | tile 13.9%, top 22.4% of its own cells (placed, round 2) |
+| tile utilization, keep-outs, pins, layers, chains, supplies | `scripts/check_floorplan.tcl` | pass (CI) |
+| top fences, channels, pockets, SRAM orientation, pins | `scripts/check_top_floorplan.py` | pass on the placed top, channels 5.346 um |
+| no top instance on a tile's L | `scripts/check_l_overlap.py` | pass on the placed top |
+| track use at each spine cut | `flow/scripts/top_spine_cuts.tcl` | not run on this round |
+
+BIST through the TAP on the final netlist is the `bist` run of the bench,
+which `signoff` runs on the final netlist itself (its gatesim check), so the
+project has no check of its own for it. The SDCs set no slew limit on clock
+paths, so no clock-slew check of our own applies.
 
 ## Tools
 
@@ -72,8 +104,8 @@ The test command, which `.ci/run` calls:
     make test
 
 It runs the reference model's own tests and checks that the committed cases
-equal the generator's output, then `signoff run --only lock,design,bench`
-and `--only mutants` at the top, the tile's flow through placement with the
+equal the generator's output, then `signoff run --only lock,design,bench`,
+`--only coverage` and `--only mutants` at the top, the tile's flow through placement with the
 floorplan and scan check (`scripts/check_floorplan.tcl`), and
 `signoff run --early` on the placed tile and on the top's synthesized
 netlist. It took 27 minutes on this machine, shared with other runs.
@@ -84,7 +116,8 @@ Other targets:
 |---|---|
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile-final`, `make tile-views` | the routed tile and GDS; its LEF, Liberty at SS, TT and FF, and chain file |
-| `make signoff` | every level and `signoff run` at each |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each, and the own checks |
+| `make views` | the hand-off views of both levels in `build/handoff` |
 | `make coverage` | line and branch coverage of the bench |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage
