@@ -101,10 +101,52 @@ multiples of 0.432 um, the west margin is 1.296 um and the channels are
 5.346 um (``top_geometry.tcl``), and the next global route found an access
 point for every pin.
 
-Global route
-------------
+Global route, round 3
+---------------------
 
-Not finished when this record was written.
+Round 3's global route ran five iterations of overflow repair in about 20
+minutes, and its congestion report after them counted about 54,000 of
+overflow (our own sum over the report's entries). The nets named in it say
+where::
+
+    vertical, nets of u_bias_bank        40,687 of the report's entries
+    horizontal, nets of u_bias_bank      16,097
+    vertical overflow by place           x 140 to 200 um, y 20 to 60 um: 26,000 of 26,400
+
+The bias bank's 1,536 flops and its 48-entry read multiplexers stood in
+P1's south half beside the weight SRAM, about 2,900 cells in 30 x 30 um.
+The rest of the horizontal overflow lies over the tiles, where no
+horizontal track is free, on nets between pockets (``spy_window_rdata``,
+``table_stamp``, ``window_wdata``, ``threshold_wdata``). The run was
+stopped, and the bias bank is now fenced in P0, which held only the event
+input (design review S6).
+
+With the bias bank gone, P1 holds 240 um2 of cells, and global placement
+did not converge there: P1's overflow stayed at 0.12 for 6,000 iterations
+while the density penalty grew to 1e32 and the step became NaN::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation,
+    resulting in an invalid step length (Inf or NaN).
+
+The placer now stops at an overflow of 0.15 (``GLOBAL_PLACEMENT_ARGS``),
+and converged in 387 s.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.py`` ran on round 3's netlist after the clock tree
+(written from ``4_cts.odb``, with the routed tile's netlist and the SRAM
+models, zero delay), with the chain file traced from the same database::
+
+    32 of 32 chains shift, mean length 1185.8
+    FIGURE scan_length_min 1185
+    FIGURE scan_length_max 1187
+    FIGURE scan_spread_pct 0.17
+
+Verilator refused the netlist at first, because the clock tree names a
+buffer and its net alike; the simulations now read copies with such
+instances renamed. This is not the final netlist, so ``top_scan_shift``
+stays open until the routed top is simulated.
 
 Not done
 --------
