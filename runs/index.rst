@@ -58,3 +58,24 @@ Each run's record is beside this file.
      - 0
      - 0 router, stock DRC classes only
      - 4,058
+   * - top_route_01 (round 3)
+     - 845e5ad
+     - adt_top
+     - clock tree; global route stopped at iteration 5
+     - -29.3 (placement parasitics)
+     - not read
+     - +7.3 (both corners)
+     - about 54,000 at iteration 5
+     - not run
+     - not read
+   * - top_route_01 (round 4)
+     - 7d95a11
+     - adt_top
+     - clock tree; global route
+     - -50.0 (placement parasitics)
+     - not read
+     - +7.1 (both corners)
+     - 13,913 at iteration 5
+     - not run
+     - not read
+

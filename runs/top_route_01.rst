@@ -131,6 +131,36 @@ while the density penalty grew to 1e32 and the step became NaN::
 The placer now stops at an overflow of 0.15 (``GLOBAL_PLACEMENT_ARGS``),
 and converged in 387 s.
 
+Global route, round 4
+---------------------
+
+With the bias bank in P0 the overflow after five iterations fell from about
+54,000 to 13,913, and vertical overflow all but vanished (77). What is left
+is horizontal, on the east-west nets along the spine, and most of it in
+gcells at the spine's edge that the tiles block completely::
+
+    overflow total 13913
+      H no capacity    11070
+      H with capacity  2766
+    H nets: (repair and hold buffer nets) 12977, g_column[].u_column/* 10736,
+            u_control/spy_window_rdata[] 1717, u_control/window_wdata[] 1314,
+            bias_header[] 1085, centroid_a[] 921, weight_a[] 833
+
+(``scripts/congestion_summary.py`` on the router's report, counting a net
+once for each overflowing gcell it crosses.) The broadcast to stage B, the
+event bus, the register-window traffic and the bias header all run along
+the spine, and their sum is more than the spine's tracks. The overflow
+settled near 11,500 after ten iterations (11,524 at ten, 11,829 at
+fifteen), so the remaining iterations would not have cleared it. The same
+database routed with 15% of the tracks held back in place of 25% gave
+10,674 after five iterations, and the flow now holds back 15%.
+
+For the first full pass the router stops after ten iterations and keeps its
+overflow (``-allow_congestion``), and the detailed router runs three
+iterations. The spine's demand must come down before the top can route
+clean: the register-window and bias traffic can be narrowed or sent over
+the broadcast, and the broadcast's stage B could move into the pockets.
+
 Scan shift simulation
 ---------------------
 

@@ -6,6 +6,9 @@
 # top layer with no capacity at all, which keeps every signal off it and
 # leaves M7 open over the tiles.
 set_routing_layers -signal M2-M8 -clock M4-M7
-set ::top_grt_adjustment 0.25
+# The spine carries every east-west net of the top, and with 25% of its
+# tracks held back the overflow after five iterations was 13,913; with 15%
+# it was 10,674.
+set ::top_grt_adjustment 0.15
 set_global_routing_layer_adjustment M2-M7 $::top_grt_adjustment
 set_global_routing_layer_adjustment M8 1.0

@@ -117,8 +117,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ADT_ROOT)/flow/scripts/top_post_cts.tcl
 export TOP_FLOW_SDC = $(SDC_FILE)
 
-# GLOBAL ROUTE
+# GLOBAL AND DETAILED ROUTE
+# The spine's east-west capacity is short of its demand, and the overflow
+# settled near 11,500 after ten of thirty repair iterations. So that the
+# first full pass reaches a GDS, global routing stops after ten iterations
+# and keeps its overflow, and the detailed router runs three iterations and
+# leaves what it has not repaired for sign-off to count.
 export PRE_GLOBAL_ROUTE_TCL = $(ADT_ROOT)/flow/scripts/top_grt_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # GDS
 # The tile's own GDS goes into the merge. The SRAMs are abstracts without a
