@@ -28,16 +28,19 @@ column.
        broadcast. Each cut has a track budget, and the crossing at P1 runs
        on M6 over the SRAM.
      - Track count at each cut on the placed top (``runs/top_place_02.rst``):
-       459 nets at P1 against 466 tracks. Global route still overflows
-       between P1 and P2 (open).
+       459 nets at P1 against 466 tracks. Global route of round 4
+       (``runs/top_route_01.rst``) still overflows along the spine, 13,913
+       after five iterations (open).
    * - R2
      - Per-column chains cannot balance: P3 holds the 1,280 threshold flops
        and P0 none, about 15% apart against a 1% limit.
      - high
      - All top scan flops are ordered along the spine and cut into 32 equal
        slices, one per chain.
-     - Tile chains of 498 and 499 flops; the top's slices, stitching and the
-       scan shift simulation are not built yet.
+     - Tile chains of 498 and 499 flops. The top's 32 chains are 1,185 to
+       1,187 flops (0.17%), and the scan shift simulation passes through all
+       of them on the netlist after the clock tree
+       (``runs/top_route_01.rst``); the routed top is not simulated yet.
    * - R3
      - ``rst_n`` falls mid-event with ``ev_valid`` high, and a synchronously
        reset ``ev_ready`` takes a beat while the core is in reset.

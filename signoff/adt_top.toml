@@ -43,6 +43,11 @@ gds = "build/tile/results/asap7/adt_tile/base/6_final.gds"
 lib = { slow = "build/tile/views/adt_tile_ss.lib", fast = "build/tile/views/adt_tile_ff.lib" }
 report = "build/signoff/adt_tile/report.json"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches of the scan chains, where a chain enters a tile, passes between the two tiles of a column, or changes clock; they are transparent in shift and hold a chain's last bit for half a cycle"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

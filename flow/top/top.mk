@@ -106,7 +106,7 @@ top-route: top-grt
 
 top-final: top-route
 	$(TOP_FLOW) do-finish
-	$(TOP_FLOW) $(TOP_RESULTS)/6_final.gds
+	$(TOP_FLOW) do-gds
 
 top-cuts: top-place
 	$(TOP_GEOMETRY) TOP_RESULTS=$(TOP_RESULTS) ADT_ROOT=$(CURDIR) \
