@@ -157,7 +157,15 @@ database routed with 15% of the tracks held back in place of 25% gave
 
 For the first full pass the router stops after ten iterations and keeps its
 overflow (``-allow_congestion``), and the detailed router runs three
-iterations. The spine's demand must come down before the top can route
+iterations. The first such run did not end: after each ten iterations the
+router took the non-default rule off one clock net and began ten more::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_pocket_1
+    [INFO GRT-0102] Start extra iteration 1/10
+
+It was stopped after four such rounds (40 minutes). The clock nets' rules
+are now taken off before global routing, and the repairs after it are
+skipped (``SKIP_INCREMENTAL_REPAIR``), since each would route again. The spine's demand must come down before the top can route
 clean: the register-window and bias traffic can be narrowed or sent over
 the broadcast, and the broadcast's stage B could move into the pockets.
 

@@ -12,3 +12,19 @@ set_routing_layers -signal M2-M8 -clock M4-M7
 set ::top_grt_adjustment 0.15
 set_global_routing_layer_adjustment M2-M7 $::top_grt_adjustment
 set_global_routing_layer_adjustment M8 1.0
+
+# CLOCK NETS
+# With overflow left, the router takes the non-default rule off one clock
+# net after each round of repair iterations and starts the round again
+# (GRT-0273), so a round follows for every clock net with a rule. The rules
+# are taken off before routing instead, and the clock nets keep the default
+# width and spacing.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+utl::info FLW 1141 "top global route: non-default rules taken off $released nets"
+

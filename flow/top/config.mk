@@ -127,6 +127,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(ADT_ROOT)/flow/scripts/top_grt_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 3
 
+# Each repair after global routing routes again with the same iterations, so
+# the first full pass leaves timing as the clock tree step left it, and
+# sign-off reads it from the extracted layout.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # GDS
 # The tile's own GDS goes into the merge. The SRAMs are abstracts without a
 # layout, which the platform allows.
