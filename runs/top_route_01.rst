@@ -164,8 +164,32 @@ router took the non-default rule off one clock net and began ten more::
     [INFO GRT-0102] Start extra iteration 1/10
 
 It was stopped after four such rounds (40 minutes). The clock nets' rules
-are now taken off before global routing, and the repairs after it are
-skipped (``SKIP_INCREMENTAL_REPAIR``), since each would route again. The spine's demand must come down before the top can route
+are now taken off before global routing::
+
+    [INFO FLW-1141] top global route: non-default rules taken off 345 nets
+
+and the same database then routed with far less overflow after ten
+iterations, 776 in place of about 11,500::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              802141        199051           24.81%             3 /  0 / 219
+    M3              902944        219764           24.34%             1 /  0 /  1
+    M4              769795        195973           25.46%             2 /  0 / 226
+    M5              711404        113810           16.00%             1 /  2 /  7
+    M6              578815        123747           21.38%             3 /  0 / 320
+    M7              947430         32098            3.39%             1 /  1 /  3
+    Total          4712529        884443           18.77%            11 /  3 / 776
+
+The tree's 345 nets, about 1,300 buffers' worth, had each held two tracks
+of the spine at double spacing, and the tree runs along the spine. That run
+then stopped in the flow's power recovery, whose incremental route does not
+accept congestion::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The router now runs its thirty iterations, the repairs after global routing
+are skipped (``SKIP_INCREMENTAL_REPAIR``), and the detailed router stops
+after eight iterations. The spine's demand must come down before the top can route
 clean: the register-window and bias traffic can be narrowed or sent over
 the broadcast, and the broadcast's stage B could move into the pockets.
 

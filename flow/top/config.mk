@@ -118,18 +118,19 @@ export POST_CTS_TCL = $(ADT_ROOT)/flow/scripts/top_post_cts.tcl
 export TOP_FLOW_SDC = $(SDC_FILE)
 
 # GLOBAL AND DETAILED ROUTE
-# The spine's east-west capacity is short of its demand, and the overflow
-# settled near 11,500 after ten of thirty repair iterations. So that the
-# first full pass reaches a GDS, global routing stops after ten iterations
-# and keeps its overflow, and the detailed router runs three iterations and
-# leaves what it has not repaired for sign-off to count.
+# The spine carries every east-west net of the top. With the clock nets'
+# non-default rules taken off (top_grt_layers.tcl), ten repair iterations
+# left an overflow of 776, where they left about 11,500 with the rules on.
+# The router keeps what overflow is left after thirty iterations, and the
+# detailed router stops after eight, so that the first full pass reaches a
+# GDS and sign-off counts what is left.
 export PRE_GLOBAL_ROUTE_TCL = $(ADT_ROOT)/flow/scripts/top_grt_layers.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 3
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 8
 
-# Each repair after global routing routes again with the same iterations, so
-# the first full pass leaves timing as the clock tree step left it, and
-# sign-off reads it from the extracted layout.
+# Each repair after global routing routes its changes again, and with
+# overflow left the flow's incremental route stops the step (GRT-0116), so
+# the first full pass leaves timing as the clock tree step left it.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # GDS
