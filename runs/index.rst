@@ -69,13 +69,14 @@ Each run's record is beside this file.
      - not run
      - not read
    * - top_route_01 (round 4)
-     - 7d95a11
+     - 7d95a11, routed with the settings of the later commits
      - adt_top
      - clock tree; global route
      - -50.0 (placement parasitics)
      - not read
      - +7.1 (both corners)
-     - 13,913 at iteration 5
+     - 13,913 at iteration 5 with the clock nets' rules on; 847 at
+       iteration 10 with them off
      - not run
      - not read
 

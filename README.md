@@ -15,8 +15,9 @@ The design is **not signed off** as a whole. The tile (`adt_tile`) is
 routed and signed off: `signoff run` in full gave `SIGNOFF PASS adt_tile`
 on the layout built at commit 296929d, run again on the configuration of
 commit 5d98df5 with the same figures (`runs/tile_route_01.rst`). The top is
-placed, scan-stitched and clock-tree built, and its global route is the open
-problem (`runs/top_route_01.rst`). The RTL is frozen at commit 5d98df5. Every
+placed, scan-stitched and clock-tree built, and globally routed with a small
+overflow left; its detailed routing, GDS and sign-off run are the next step
+(`runs/top_route_01.rst`). The RTL is frozen at commit 5d98df5. Every
 open item is listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -33,13 +34,14 @@ open item is listed below and in `signoff/pending`.
 | tile DRC, LVS | no class beyond a stock block's, clean | pass, pass | `runs/tile_route_01.rst` |
 | tile cells | about 24,000 (limit 72,000) | 25,297 synthesized | `runs/tile_place_01.rst` |
 | tile utilization at floorplan | 58% of the L | 58.0% | `runs/tile_place_01.rst` |
-| SLVT share | at most 35% a level | tile 13.9% (routed); top 22.4% of its own cells, 14.7% with the tiles (placed, round 2) | `scripts/check_slvt.py` |
+| SLVT share | at most 35% a level | tile 13.9% (routed); top 22.2% of its own cells, 14.9% with the tiles (round 4 after the clock tree) | `scripts/check_slvt.py` |
+| whole design | about 205,000 instances | 263,527 standard cells (30,551 of the top's own, 29,122 a tile with its fill left out) and 3 SRAMs, round 4 after the clock tree | `scripts/check_slvt.py` |
 | tile scan chains | 8, within one flop | 498 and 499, shift simulation passes on the routed netlist | `scripts/scan_shift.py` |
 | top cells of its own | 23,000 planned (limit 39,000) | 22,886 synthesized | `runs/top_route_01.rst` |
-| top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.10%), 67 lockup latches; not yet simulated | `runs/top_route_01.rst` |
+| top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches; shift simulation passes on the netlist after the clock tree (round 3), not yet on the routed one | `runs/top_route_01.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
-| top setup and hold after the clock tree | 0 ps or better | -29.3 ps, +7.3 ps (placement parasitics, both corners) | `runs/top_route_01.rst` |
-| top global route overflow | none | about 54,000 at the fifth iteration (open) | `runs/top_route_01.rst` |
+| top setup and hold after the clock tree | 0 ps or better | -50.0 ps, +7.1 ps (round 4, placement parasitics, both corners) | `runs/top_route_01.rst` |
+| top global route overflow | none | 847 after ten iterations, round 4 (open) | `runs/top_route_01.rst` |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: not run | `runs/tile_route_01.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
@@ -47,10 +49,12 @@ views and abstract models, so the top's timing is an estimate.
 
 ## Open items
 
-- The top does not route yet. Its global route overflowed, first on the
-  bias bank's read multiplexers beside the weight SRAM in P1, which now move
-  to P0, and on east-west nets between pockets that the router takes over
-  the tiles, where no horizontal track is free.
+- The top does not route clean yet. Its global route overflowed first on
+  the bias bank's read multiplexers beside the weight SRAM in P1 (now in
+  P0), and then along the spine, where the clock tree's non-default rules
+  held two tracks a net; with the rules off, 847 is left after ten
+  iterations. The spine's east-west demand is close to its tracks, and
+  timing after the clock tree is -50 ps at SS with placement parasitics.
 - Routing, GDS, IR drop, the views and `signoff run` at the top, and the
   own checks that need the routed top (flat timing, the scan shift
   simulation through all 32 chains, the four-state simulation of the top's
@@ -76,10 +80,10 @@ period, a wrong SPEF, a 5% limit, a cell moved into an L).
 
 | check | script | state |
 |---|---|---|
-| scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass, 498 and 499, spread 0.20%; top: not run on a routed netlist |
+| scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass, 498 and 499, spread 0.20%; top: pass on the netlist after the clock tree (round 3), 1,185 to 1,187, spread 0.17%; not run on a routed netlist |
 | no control output unknown after reset | `scripts/four_state.py` (Icarus) | tile: pass; top: pass on its synthesized netlist with the routed tile |
 | flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | not run: needs the routed top |
-| SLVT share a level | `scripts/check_slvt.py` | tile 13.9%, top 22.4% of its own cells (placed, round 2) |
+| SLVT share a level | `scripts/check_slvt.py` | pass: tile 13.9%, top 22.2% of its own cells (round 4, after the clock tree) |
 | tile utilization, keep-outs, pins, layers, chains, supplies | `scripts/check_floorplan.tcl` | pass (CI) |
 | top fences, channels, pockets, SRAM orientation, pins | `scripts/check_top_floorplan.py` | pass on the placed top, channels 5.346 um |
 | no top instance on a tile's L | `scripts/check_l_overlap.py` | pass on the placed top |
