@@ -118,7 +118,8 @@ Other targets:
 
 | target | does |
 |---|---|
-| `make tile-place`, `make top-place` | each level through placement |
+| `make tile-place`, `make top-place` | each level through placement (the top's with its scan chains stitched) |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the top's clock tree, global and detailed route, GDS, and its LEF, Liberty at SS and FF, chain file and BIST SVF |
 | `make tile-final`, `make tile-views` | the routed tile and GDS; its LEF, Liberty at SS, TT and FF, and chain file |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each, and the own checks |
 | `make views` | the hand-off views of both levels in `build/handoff` |
