@@ -30,7 +30,9 @@ coverage:
 	signoff run signoff/adt_top.toml --only coverage --out build/ci/top_coverage
 
 # The top is synthesized for its early check against views of the placed
-# tile, in a build folder of its own, since CI does not route the tile.
+# tile, in a build folder of its own, since CI does not route the tile. The
+# top's flow reads the tile's view at SS and at FF, each written in a
+# session of its own.
 CI_TILE_VIEWS := $(CURDIR)/build/ci/tile_views
 CI_TOP_WORK := $(CURDIR)/build/ci/top
 
@@ -39,6 +41,8 @@ tile-views-early: tile-place
 	TILE_NOTCH_WIDTH=$(TILE_NOTCH_WIDTH) TILE_NOTCH_DEPTH=$(TILE_NOTCH_DEPTH) \
 		openroad -no_init -exit flow/scripts/tile_abstract.tcl
 	TILE_DB=$(TILE_RESULTS)/3_6_place_repair_timing.odb TILE_VIEWS=$(CI_TILE_VIEWS) TILE_CORNER=SS \
+		openroad -no_init -threads $(TILE_CORES) -exit flow/scripts/tile_liberty.tcl
+	TILE_DB=$(TILE_RESULTS)/3_6_place_repair_timing.odb TILE_VIEWS=$(CI_TILE_VIEWS) TILE_CORNER=FF \
 		openroad -no_init -threads $(TILE_CORES) -exit flow/scripts/tile_liberty.tcl
 
 top-early: tile-views-early
