@@ -187,9 +187,18 @@ accept congestion::
 
     [ERROR GRT-0116] Global routing finished with congestion.
 
-The router now runs its thirty iterations, the repairs after global routing
-are skipped (``SKIP_INCREMENTAL_REPAIR``), and the detailed router stops
-after eight iterations. The spine's demand must come down before the top can route
+With thirty iterations the overflow was 251 at the fifteenth and 515 at
+the thirtieth::
+
+    Total          4712529        957829           20.33%             8 /  4 / 515
+
+and the flow's power recovery stopped the step again with GRT-0116, since
+its incremental route refuses overflow even when the repairs before it are
+skipped. The top's global route is therefore a step of its own
+(``top_grt.tcl``): the flow's environment and hooks, pin access, fifteen
+iterations that keep what overflow is left, parasitics and guides, and no
+repair or power recovery. The detailed router stops after eight iterations.
+Neither had finished when this record was written. The spine's demand must come down before the top can route
 clean: the register-window and bias traffic can be narrowed or sent over
 the broadcast, and the broadcast's stage B could move into the pockets.
 

@@ -99,7 +99,8 @@ top-cts: top-place
 # The flow's do- targets run a step without looking at the dates of the
 # steps before it, which our own steps wrote.
 top-grt: top-cts
-	$(TOP_FLOW) do-5_1_grt
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -s $(TOP_RESULTS)/5_1_grt.odb
 
 top-route: top-grt
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
