@@ -567,6 +567,20 @@ M1 and M2 rails with M5 and M6 straps. The 3% static drop at 1.25 times peak
 power is 2.4% at the workload's power, and it is split 0.4% in the tile and
 2.0% in the top, since the drops add.
 
+Hand-off views
+--------------
+
+``make views`` gathers in ``build/handoff`` for each level the GDS, the
+netlist, the SPEF and the SDCs, and the LEF, the Liberty views and the scan
+chain definitions. The tile's Liberty is written at SS, TT and FF and the
+top's at SS and FF, each corner in a session of its own from an SDC without
+a driving cell (``adt_tile_view.sdc``, ``adt_top_view.sdc``). The BIST
+pattern is ``adt_top_bist.svf``, written by ``scripts/bist_svf.py`` from the
+TAP's constants: IDCODE is read and compared, ``BIST_START`` is loaded, the
+tester waits twice the 5,121 BIST cycles in ``tck`` periods, and
+``BIST_STATUS`` must read 0x01. The SVF has not been replayed in simulation;
+the bench's ``bist`` run drives the same sequence.
+
 RTL freeze
 ----------
 
