@@ -579,7 +579,8 @@ pattern is ``adt_top_bist.svf``, written by ``scripts/bist_svf.py`` from the
 TAP's constants: IDCODE is read and compared, ``BIST_START`` is loaded, the
 tester waits twice the 5,121 BIST cycles in ``tck`` periods, and
 ``BIST_STATUS`` must read 0x01. The SVF has not been replayed in simulation;
-the bench's ``bist`` run drives the same sequence.
+the bench's ``bist`` run drives the same instructions, but polls the status
+instead of waiting a fixed time.
 
 RTL freeze
 ----------
