@@ -219,6 +219,18 @@ buffer and its net alike; the simulations now read copies with such
 instances renamed. This is not the final netlist, so ``top_scan_shift``
 stays open until the routed top is simulated.
 
+Four-state simulation
+---------------------
+
+``scripts/four_state.py`` ran on round 4's netlist after the clock tree,
+with the routed tile's netlist and the SRAM models, in Icarus from an
+all-unknown start::
+
+    res_valid  control           684 cycles checked, known
+    reg_ack    control           666 cycles checked, known
+    tdo        control           615 cycles checked, known
+    four_state: PASS: every judged output of adt_top is known after reset
+
 Not done
 --------
 

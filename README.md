@@ -81,7 +81,7 @@ period, a wrong SPEF, a 5% limit, a cell moved into an L).
 | check | script | state |
 |---|---|---|
 | scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass, 498 and 499, spread 0.20%; top: pass on the netlist after the clock tree (round 3), 1,185 to 1,187, spread 0.17%; not run on a routed netlist |
-| no control output unknown after reset | `scripts/four_state.py` (Icarus) | tile: pass; top: pass on its synthesized netlist with the routed tile |
+| no control output unknown after reset | `scripts/four_state.py` (Icarus) | tile: pass; top: pass on the netlist after the clock tree (round 4, scan stitched) with the routed tile; not run on a routed top |
 | flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | not run: needs the routed top |
 | SLVT share a level | `scripts/check_slvt.py` | pass: tile 13.9%, top 22.2% of its own cells (round 4, after the clock tree) |
 | tile utilization, keep-outs, pins, layers, chains, supplies | `scripts/check_floorplan.tcl` | pass (CI) |
