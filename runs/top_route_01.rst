@@ -231,6 +231,21 @@ all-unknown start::
     tdo        control           615 cycles checked, known
     four_state: PASS: every judged output of adt_top is known after reset
 
+Clock of the centroid SRAM
+--------------------------
+
+On round 4's database after global routing, the worst hold path at FF ends
+at the centroid SRAM's ``we_in`` (-45.5 ps with placement parasitics and the
+platform's clock wire resistance). The SRAM's clock came from P1's tree::
+
+    21.5  369.1 ^ clkbuf_0_clk_pocket_1/Y (BUFx12_ASAP7_75t_L)
+   124.8  493.9 ^ clk_sram_u_control_u_centroid_u_sram/Y (BUFx12_ASAP7_75t_L)
+
+The post-tree hook looked for the nearest buffer named ``clkbuf_leaf_*`` of
+a pocket tree, and P2's small tree has none, so it took one of P1's. The
+hook now takes any level of the pocket trees. Round 4 was routed with the
+old hook.
+
 Not done
 --------
 

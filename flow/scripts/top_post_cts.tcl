@@ -45,11 +45,14 @@ proc input_one_level_up {iterm} {
 
 # SRAM CLOCKS
 # Each SRAM gets a clock buffer of its own beside its clock pin, driven from
-# one level above the nearest leaf buffer of its pocket's tree, so that it
-# starts early. The leaf trim below then brings it to the flops' latency.
+# one level above the nearest buffer of the pocket trees, so that it starts
+# early. The leaf trim below then brings it to the flops' latency. A small
+# pocket's tree has no level named leaf, so every level of the trees counts;
+# with leaves alone the centroid SRAM in P2 was hung on P1's tree through a
+# wire of 125 ps.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_leaf_[0-9]+_clk_pocket_[0-3](_regs)?$} [$inst getName]]} {
+  if {[regexp {^clkbuf_.*_clk_pocket_[0-3](_regs)?$} [$inst getName]]} {
     lappend leaves $inst
   }
 }
