@@ -75,8 +75,8 @@ Each run's record is beside this file.
      - -50.0 (placement parasitics)
      - not read
      - +7.1 (both corners)
-     - 13,913 at iteration 5 with the clock nets' rules on; 847 at
-       iteration 10 with them off
+     - 13,913 at iteration 5 with the clock nets' rules on; 304 at
+       iteration 15 with them off
      - not run
      - not read
 

@@ -198,7 +198,19 @@ skipped. The top's global route is therefore a step of its own
 (``top_grt.tcl``): the flow's environment and hooks, pin access, fifteen
 iterations that keep what overflow is left, parasitics and guides, and no
 repair or power recovery. The detailed router stops after eight iterations.
-Neither had finished when this record was written. The spine's demand must come down before the top can route
+That step left 304 of overflow after fifteen iterations::
+
+    M2              802141        214252           26.71%             2 /  0 / 57
+    M4              769795        202256           26.27%             2 /  0 / 103
+    M6              578815        118954           20.55%             2 /  0 / 139
+    Total          4712529        937027           19.88%             8 /  1 / 304
+
+With global-route parasitics it reported a worst setup slack of -1001.3 ps
+and a worst hold slack of -205.4 ps, against -48.5 ps and -45.5 ps on the
+same database with placement parasitics. The paths behind the global-route
+figures were not read; the clock nets, which now route without their
+non-default rules along a spine that is nearly full, are the first
+suspect. The detailed route had not finished when this record was written. The spine's demand must come down before the top can route
 clean: the register-window and bias traffic can be narrowed or sent over
 the broadcast, and the broadcast's stage B could move into the pockets.
 

@@ -41,7 +41,7 @@ open item is listed below and in `signoff/pending`.
 | top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches; shift simulation passes on the netlist after the clock tree (round 3), not yet on the routed one | `runs/top_route_01.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
 | top setup and hold after the clock tree | 0 ps or better | -50.0 ps, +7.1 ps (round 4, placement parasitics, both corners) | `runs/top_route_01.rst` |
-| top global route overflow | none | 847 after ten iterations, round 4 (open) | `runs/top_route_01.rst` |
+| top global route overflow | none | 304 after fifteen iterations, round 4 (open) | `runs/top_route_01.rst` |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: not run | `runs/tile_route_01.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
@@ -52,9 +52,11 @@ views and abstract models, so the top's timing is an estimate.
 - The top does not route clean yet. Its global route overflowed first on
   the bias bank's read multiplexers beside the weight SRAM in P1 (now in
   P0), and then along the spine, where the clock tree's non-default rules
-  held two tracks a net; with the rules off, 847 is left after ten
-  iterations. The spine's east-west demand is close to its tracks, and
-  timing after the clock tree is -50 ps at SS with placement parasitics.
+  held two tracks a net; with the rules off, 304 is left after fifteen
+  iterations. The spine's east-west demand is close to its tracks. Timing
+  after the clock tree is -50 ps at SS with placement parasitics, and
+  -1001 ps setup and -205 ps hold with global-route parasitics, not yet
+  diagnosed.
 - Routing, GDS, IR drop, the views and `signoff run` at the top, and the
   own checks that need the routed top (flat timing, the scan shift
   simulation through all 32 chains, the four-state simulation of the top's
