@@ -258,6 +258,23 @@ a pocket tree, and P2's small tree has none, so it took one of P1's. The
 hook now takes any level of the pocket trees. Round 4 was routed with the
 old hook.
 
+Detailed route
+--------------
+
+The detailed router stopped in its first iteration, after 8 minutes::
+
+    [WARNING DRT-0418] Term u_control/u_spy/u_sram/rd_out[0] has no pins on routing grid
+    [ERROR DRT-0255] Maze Route cannot find path of net u_control/spy_window_rdata\[7\] in worker of routeBox ( 414960 31920 ) ( 418950 35910 ).
+    Error: detail_route.tcl, 54 DRT-0255
+
+All 75 pins of the spy buffer SRAM lay off the M4 track grid: the SRAM
+stood at y = 31.28 um, and its pins' centres, 0.012 um from a multiple of
+0.048 um in the macro, then fell between tracks. ``top_macros.tcl`` now
+moves each SRAM down onto the M4 grid, read from the database's tracks
+(the spy buffer to y = 31.248 um); on the floorplan of this round every
+SRAM's pins then sit on tracks. The top has to be run again from its
+floorplan, and that run had not finished when this record was written.
+
 Not done
 --------
 

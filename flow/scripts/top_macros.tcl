@@ -52,6 +52,29 @@ foreach {master_name pocket y} $sram_places {
   }
   set inst [lindex $found 0]
   set x [expr {[column_x $pocket] + $::top::sram_gap}]
+
+  # The pins run east on M4, so the SRAM moves down onto the M4 track grid.
+  # Off it, the router found no access to the spy buffer's 75 pins
+  # (DRT-0418) and stopped (DRT-0255).
+  set pin_y {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$pin_y eq "" && [[$box getTechLayer] getName] eq "M4"} {
+          set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  if {$pin_y eq ""} {
+    utl::error FLW 936 "top macros: $master_name has no pin on M4"
+  }
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] track_origin track_count track_step
+  set dbu [$block getDbUnitsPerMicron]
+  set y_dbu [expr {round($y * $dbu)}]
+  set y_dbu [expr {$y_dbu - (($y_dbu + $pin_y - $track_origin) % $track_step)}]
+  set y [expr {double($y_dbu) / $dbu}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact -allow_overlap
   $inst setPlacementStatus FIRM
   utl::info FLW 934 [format "top macros: %s (%s) in P%d at %.3f %.3f MY" \
