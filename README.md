@@ -16,7 +16,9 @@ routed and signed off: `signoff run` in full gave `SIGNOFF PASS adt_tile`
 on the layout built at commit 296929d, run again on the configuration of
 commit 5d98df5 with the same figures (`runs/tile_route_01.rst`). The top is
 placed, scan-stitched and clock-tree built, and globally routed with a small
-overflow left; its detailed routing, GDS and sign-off run are the next step
+overflow left. Its first detailed route stopped on the spy SRAM's pins,
+which stood off the M4 tracks; the floorplan now puts every SRAM on them,
+and the top's detailed routing, GDS and sign-off run are the next step
 (`runs/top_route_01.rst`). The RTL is frozen at commit 5d98df5. Every
 open item is listed below and in `signoff/pending`.
 
