@@ -275,6 +275,23 @@ moves each SRAM down onto the M4 grid, read from the database's tracks
 SRAM's pins then sit on tracks. The top has to be run again from its
 floorplan, and that run had not finished when this record was written.
 
+Round 5
+-------
+
+Round 5 starts again from the floorplan with every SRAM on the M4 tracks
+and the fixed SRAM clock hook-up (commit b092f1d)::
+
+    [INFO FLW-0934] top macros: u_control/u_spy/u_sram (fakeram7_256x32) in P3 at 408.024 31.248 MY
+    [INFO FLW-1115] top scan stitch: 32 chains of 1185 to 1187 flops (mean 1185.8, spread 2, 0.10% from the mean at most), 67 lockup latches
+    [INFO FLW-0986] top clock: u_control/u_centroid/u_sram clocked beside clkbuf_4_15__f_clk_pocket_2_regs
+    [INFO RSZ-0032] Inserted 3913 hold buffers.
+    worst slack max -52.46
+    worst slack min 9.20
+
+Global placement converged in 416 s, and legalization kept every fence.
+Its global and detailed route had not finished when this record was
+written.
+
 Not done
 --------
 
