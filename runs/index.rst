@@ -79,4 +79,15 @@ Each run's record is beside this file.
        iteration 15 with them off
      - not run
      - not read
+   * - top_route_01 (round 5)
+     - b092f1d
+     - adt_top
+     - global route; detailed route running
+     - -52.5 after the tree (placement parasitics); -991.6 with global-route
+       parasitics
+     - not read
+     - +9.2 after the tree; -250.4 with global-route parasitics
+     - 312 at iteration 15
+     - not run
+     - not read
 

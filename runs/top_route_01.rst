@@ -289,8 +289,16 @@ and the fixed SRAM clock hook-up (commit b092f1d)::
     worst slack min 9.20
 
 Global placement converged in 416 s, and legalization kept every fence.
-Its global and detailed route had not finished when this record was
-written.
+Global route left 312 of overflow after fifteen iterations, and the router
+no longer reported any pin off the routing grid (no DRT-0418)::
+
+    Total          4712378        928606           19.71%             7 /  0 / 312
+    worst slack max -991.57
+    worst slack min -250.38
+
+The slacks are with global-route parasitics, as in round 4, and their paths
+were not read. The detailed route had started and had not finished when
+this record was written.
 
 Not done
 --------

@@ -42,8 +42,8 @@ open item is listed below and in `signoff/pending`.
 | top cells of its own | 23,000 planned (limit 39,000) | 22,886 synthesized | `runs/top_route_01.rst` |
 | top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches; shift simulation passes on the netlist after the clock tree (round 3), not yet on the routed one | `runs/top_route_01.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
-| top setup and hold after the clock tree | 0 ps or better | -50.0 ps, +7.1 ps (round 4, placement parasitics, both corners) | `runs/top_route_01.rst` |
-| top global route overflow | none | 304 after fifteen iterations, round 4 (open) | `runs/top_route_01.rst` |
+| top setup and hold after the clock tree | 0 ps or better | -52.5 ps, +9.2 ps (round 5, placement parasitics, both corners) | `runs/top_route_01.rst` |
+| top global route overflow | none | 312 after fifteen iterations, round 5 (open) | `runs/top_route_01.rst` |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: not run | `runs/tile_route_01.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
