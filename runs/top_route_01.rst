@@ -297,8 +297,14 @@ no longer reported any pin off the routing grid (no DRT-0418)::
     worst slack min -250.38
 
 The slacks are with global-route parasitics, as in round 4, and their paths
-were not read. The detailed route had started and had not finished when
-this record was written.
+were not read. The detailed route got past the spy SRAM this time; its
+first iteration read, 6 minutes in::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 40% with 3430 violations.
+
+It had not finished when this record was written, so the top has no routed
+database, GDS or sign-off run yet.
 
 Not done
 --------
