@@ -298,13 +298,16 @@ no longer reported any pin off the routing grid (no DRT-0418)::
 
 The slacks are with global-route parasitics, as in round 4, and their paths
 were not read. The detailed route got past the spy SRAM this time; its
-first iteration read, 6 minutes in::
+first iteration ended after about 20 minutes with 21,748 violations::
 
     [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 40% with 3430 violations.
+        Completing 100% with 17081 violations.
+    [INFO DRT-0199]   Number of violations = 21748.
 
-It had not finished when this record was written, so the top has no routed
-database, GDS or sign-off run yet.
+The router was in its second iteration when this record was written, so
+the top has no routed database, GDS or sign-off run yet. The count is far
+above what the remaining seven iterations usually clear, and it follows from
+the overflow along the spine.
 
 Not done
 --------
