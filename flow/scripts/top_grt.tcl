@@ -1,7 +1,7 @@
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
-source $::env(ADT_ROOT)/flow/scripts/top_grt_layers.tcl
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # GLOBAL ROUTE
 # The flow's step follows its route with a power recovery whose incremental

@@ -50,10 +50,10 @@ proc input_one_level_up {iterm} {
 # pocket's tree has no level named leaf, so every level of the trees counts;
 # with leaves alone the centroid SRAM in P2 was hung on P1's tree through a
 # wire of 125 ps.
-set leaves {}
+set tree_buffers {}
 foreach inst [$block getInsts] {
   if {[regexp {^clkbuf_.*_clk_pocket_[0-3](_regs)?$} [$inst getName]]} {
-    lappend leaves $inst
+    lappend tree_buffers $inst
   }
 }
 foreach inst [$block getInsts] {
@@ -67,16 +67,16 @@ foreach inst [$block getInsts] {
   }
   lassign [$pin getAvgXY] found x y
   set nearest {}
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  foreach buffer $tree_buffers {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $leaf
+      set nearest $buffer
       set nearest_distance $distance
     }
   }
   if {$nearest eq ""} {
-    utl::error FLW 985 "top clock: no leaf buffer in any pocket for [$inst getName]"
+    utl::error FLW 985 "top clock: no buffer of a pocket tree for [$inst getName]"
   }
   set name clk_sram_[string map {/ _} [$inst getName]]
   set sram_buffer [odb::dbInst_create $block $buffer_master $name]

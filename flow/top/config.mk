@@ -129,11 +129,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(ADT_ROOT)/flow/scripts/top_grt_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 8
 
-# Each repair after global routing routes its changes again, and with
-# overflow left the flow's incremental route stops the step (GRT-0116), so
-# the first full pass leaves timing as the clock tree step left it.
-export SKIP_INCREMENTAL_REPAIR = 1
-
 # GDS
 # The tile's own GDS goes into the merge. The SRAMs are abstracts without a
 # layout, which the platform allows.

@@ -99,6 +99,7 @@ top-cts: top-place
 # The flow's do- targets run a step without looking at the dates of the
 # steps before it, which our own steps wrote.
 top-grt: top-cts
+	rm -f $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -s $(TOP_RESULTS)/5_1_grt.odb
 
