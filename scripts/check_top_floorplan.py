@@ -1,4 +1,5 @@
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -7,6 +8,7 @@ import odb
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from tile_outline import overlap_rects, placed_rect  # noqa: E402
 
+REPEATER = re.compile(r"^(wire|load_slew)[0-9]+$")
 PLACED = ("PLACED", "FIRM", "LOCKED", "FIXED", "COVER")
 
 CHANNEL_LIMIT_UM = 10.0
@@ -143,11 +145,15 @@ def main():
     # FENCES
     # Every pocket has its region, and every cell of a fenced module stands
     # inside the region of the first fence that names it or a module above it.
+    # The flow's wire and slew buffers (wireN, load_slewN), which repair adds
+    # after global placement along long nets, stay where repair put them, so
+    # they are counted apart.
     regions = {region.getName(): [box_of(box) for box in region.getBoundaries()] for region in block.getRegions()}
     for column in range(4):
         check.expect(f"P{column}" in regions, f"P{column} has a fence")
     fences = [entry.split(":") for entry in args.fences.split()]
     counts = {name: [0, 0] for name, _ in fences}
+    repeaters = 0
     for inst in block.getInsts():
         module = inst.getModule()
         names = []
@@ -158,11 +164,15 @@ def main():
         fence = next((name for name, modules in fences if set(modules.split(",")) & set(names)), None)
         if fence is None:
             continue
+        if REPEATER.match(inst.getName().split("/")[-1]):
+            repeaters += 1
+            continue
         box = box_of(inst.getBBox())
         inside = any(b[0] <= box[0] and box[2] <= b[2] and b[1] <= box[1] and box[3] <= b[3] for b in regions.get(fence, []))
         counts[fence][0 if inside else 1] += 1
     for name, (inside, outside) in counts.items():
         check.expect(inside > 0 and outside == 0, f"fence {name}: {inside} cells inside, {outside} outside")
+    print(f"check_top_floorplan: {repeaters} repeaters of fenced modules not held to their fence")
 
     # STAGE B UNDER THE TILE PINS
     spine = (0, tiles[4].getBBox().yMax(), die.xMax(), tiles[0].getBBox().yMin())

@@ -24,11 +24,106 @@ foreach entry [$table getValue] {
   lappend fences $group [split $modules ,]
 }
 
+# REPEATERS
+# The flow's repair after global placement buffers long nets with wire and
+# slew buffers (wireN, load_slewN) along their routes, and these belong to no
+# group either. In round 5 they joined the fence of their module like any
+# other cell, so 387 of them were moved up to 327 um into a far pocket, and a
+# 352 um net from P0 to P3 was left with all its repeaters at one end: -992 ps
+# at SS with global-route parasitics. A repeater now stays where the repair
+# put it. Inside a pocket it joins that pocket; outside every pocket, where a
+# row lies under it (the spine and channels between the pockets), it stays
+# with no group; over a tile it goes to the nearest row outside the pockets,
+# or joins the nearest pocket if that is nearer.
+proc rect_distance {x y rect} {
+  lassign $rect x0 y0 x1 y1
+  return [expr {max($x0 - $x, $x - $x1, 0) + max($y0 - $y, $y - $y1, 0)}]
+}
+set region_rects {}
+foreach group [$block getGroups] {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  lappend region_rects $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set free_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set in_region 0
+  foreach {group region} $region_rects {
+    if {[rect_distance $x $y $region] == 0} {
+      set in_region 1
+      break
+    }
+  }
+  if {!$in_region} {
+    lappend free_rows $rect
+  }
+}
+set repeaters_pocket 0
+set repeaters_free 0
+set repeaters_moved 0
+set repeaters_moved_sum 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {![regexp {^(wire|load_slew)[0-9]+$} [lindex [split [$inst getName] /] end]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set target NULL
+  set target_rect {}
+  set target_distance {}
+  foreach {group region} $region_rects {
+    set distance [rect_distance $x $y $region]
+    if {$target_distance eq {} || $distance < $target_distance} {
+      lassign [list $group $region $distance] target target_rect target_distance
+    }
+  }
+  if {$target_distance > 0} {
+    foreach rect $free_rows {
+      set distance [rect_distance $x $y $rect]
+      if {$distance < $target_distance} {
+        lassign [list NULL $rect $distance] target target_rect target_distance
+      }
+      if {$distance == 0} {
+        break
+      }
+    }
+  }
+  if {$target_distance > 0} {
+    lassign $target_rect x0 y0 x1 y1
+    set nx [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
+    set ny [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
+    $inst setLocation $nx $ny
+    incr repeaters_moved
+    incr repeaters_moved_sum $target_distance
+  }
+  if {$target ne "NULL"} {
+    $target addInst $inst
+    if {$target_distance == 0} {
+      incr repeaters_pocket
+    }
+  } elseif {$target_distance == 0} {
+    incr repeaters_free
+  }
+}
+utl::info FLW 1143 [format "top detail place: repeaters: %d join the pocket they stand in, %d stay outside the pockets, %d moved off a tile (%.1f um in all)" \
+  $repeaters_pocket $repeaters_free $repeaters_moved [expr {double($repeaters_moved_sum) / [$block getDbUnitsPerMicron]}]]
+
+# OTHER CELLS
 set by_module 0
 set by_place 0
 set by_column 0
 foreach inst [$block getInsts] {
   if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[regexp {^(wire|load_slew)[0-9]+$} [lindex [split [$inst getName] /] end]]} {
     continue
   }
 

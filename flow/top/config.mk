@@ -117,22 +117,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ADT_ROOT)/flow/scripts/top_post_cts.tcl
 export TOP_FLOW_SDC = $(SDC_FILE)
 
-# GLOBAL AND DETAILED ROUTE
-# The spine carries every east-west net of the top. With the clock nets'
-# non-default rules taken off (top_grt_layers.tcl), ten repair iterations
-# left an overflow of 776, where they left about 11,500 with the rules on,
-# and fifteen left 251 (thirty left 515). The router keeps what overflow is
-# left after fifteen iterations, and the detailed router stops after eight,
-# so that the first full pass reaches a GDS and sign-off counts what is
-# left. The step is our own (top_grt.tcl).
-export PRE_GLOBAL_ROUTE_TCL = $(ADT_ROOT)/flow/scripts/top_grt_layers.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 8
-
-# GDS
-# The tile's own GDS goes into the merge. The SRAMs are abstracts without a
-# layout, which the platform allows.
-export ADDITIONAL_GDS = $(TOP_TILE_GDS)
-
-# FINAL REPORT
-export PRE_FINAL_REPORT_TCL = $(ADT_ROOT)/flow/scripts/top_set_rc.tcl
+# ROUTE AND LATER
+# The settings of global routing and the steps after it stand in a file of
+# their own, so that a change there reruns only those steps.
+include $(ADT_ROOT)/flow/top/route.mk

@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-TOP_CORES ?= 4
+TOP_CORES ?= 7
 TOP_WORK := $(CURDIR)/build/top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/adt_top/base
 
@@ -98,13 +98,18 @@ top-cts: top-place
 
 # The flow's do- targets run a step without looking at the dates of the
 # steps before it, which our own steps wrote.
+# The flow's run target loses the script's exit status, so the stage checks
+# that the database was written.
 top-grt: top-cts
-	rm -f $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt
-	test -s $(TOP_RESULTS)/5_1_grt.odb
+	$(call top_stage,grt,$(TOP_STAMPS)/cts.sha flow/top/route.mk flow/scripts/top_grt.tcl \
+		flow/scripts/top_grt_layers.tcl,5_1_grt.odb 5_1_grt.sdc route.guide) \
+		bash -c '$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt && \
+			test -s $(TOP_RESULTS)/5_1_grt.odb'
 
 top-route: top-grt
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_stage,route,$(TOP_STAMPS)/grt.sha flow/scripts/top_drt_layers.tcl,\
+		5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc) \
+		$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
 	$(TOP_FLOW) do-finish
