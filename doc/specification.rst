@@ -541,6 +541,11 @@ The register port front end and the TAP both sit at the south end of P2,
 beside the register file, with their pins on the south edge below P2.
 The top routes signals to M7, and M8 and M9 carry only power.
 
+Each pocket's modules are fenced to it through placement. Repeaters that
+repair adds on long nets after global placement are not held to their
+module's pocket: they stay along their nets in the spine and channels,
+or join the pocket they stand in.
+
 Clocking
 --------
 

@@ -240,38 +240,8 @@ foreach inst $stage_b {
   $inst setPlacementStatus FIRM
 }
 
-catch {check_placement -verbose}
-
-# CHECKS
-# Every marker must be a padding failure on a tile's own bounding box.
-set tile_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "adt_tile"} {
-    set box [$inst getBBox]
-    lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set allowed 0
-set others 0
-set category [$block findMarkerCategory DPL]
-if {$category ne "NULL"} {
-  foreach sub [$category getMarkerCategories] {
-    foreach marker [$sub getMarkers] {
-      set box [$marker getBBox]
-      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {[$sub getName] eq "Padding_failures" && $rect in $tile_boxes} {
-        incr allowed
-      } else {
-        incr others
-        puts "  [$sub getName] at $rect"
-      }
-    }
-  }
-}
-utl::info FLW 995 "top detail place: check_placement has $allowed padding failures on tiles and $others others"
-if {$others} {
-  utl::error FLW 996 "top detail place: placement checks failed"
-}
+source [file join [file dirname [info script]] top_place_check.tcl]
+top_check_placement "top detail place"
 
 # FENCES RELEASED
 # The regions stay in the database as the record of each pocket's place.

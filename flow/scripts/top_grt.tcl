@@ -2,16 +2,45 @@ utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join [file dirname [info script]] top_place_check.tcl]
 
 # GLOBAL ROUTE
-# The flow's step follows its route with a power recovery whose incremental
-# route refuses any overflow (GRT-0116), so the top routes in a step of its
-# own that keeps the overflow for the detailed router.
+# The flow's step follows its route with repairs whose incremental routes
+# refuse any overflow (GRT-0116), because every call of global_route sets
+# the router's options afresh and the flow names them only on the first. The
+# top routes in a step of its own that names them on every call and keeps
+# the overflow for the detailed router.
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+puts "top global route: before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR WITH GLOBAL-ROUTE PARASITICS
+# Placement estimates a wire at the layers' mean resistance, and the spine's
+# long nets come out slower once they have layers. Design rules and timing
+# are repaired again with the routed estimate, as the flow's own step does.
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left 0 -right 0
+repair_design_helper
+global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+top_check_placement "top global route"
+
+estimate_parasitics -global_routing
+puts "top global route: after repair"
 report_worst_slack -max
 report_worst_slack -min
 

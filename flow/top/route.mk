@@ -7,7 +7,17 @@
 # so that the first full pass reaches a GDS and sign-off counts what is
 # left. The step is our own (top_grt.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(ADT_ROOT)/flow/scripts/top_grt_layers.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+#
+# The router assigns layers lowest first, and on M2 a wire has about four
+# times the resistance of one on M6. In round 6 the worst setup path with
+# global-route parasitics (-1007 ps at SS) ran four spine-long nets of
+# 250 to 360 ps each, mostly on M2. With the resistance-aware mode for the
+# 10% most critical nets, the same database routed to -453 ps setup and
+# -59 ps hold, with an overflow of 420 against 442. Clock nets of the spine
+# still go round the congestion (in round 5 one ran along the die's south
+# margin), which the hold repair after the tree does not see.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose \
+                           -critical_nets_percentage 10 -resistance_aware
 export PRE_DETAIL_ROUTE_TCL = $(ADT_ROOT)/flow/scripts/top_drt_layers.tcl
 export DETAILED_ROUTE_END_ITERATION = 8
 

@@ -45,7 +45,7 @@ TOP_GEOMETRY = $(foreach name,SPINE_HEIGHT CHANNEL_WIDTH DIE_MARGIN,\
 TOP_FENCES := $(shell sed -n '/^export TOP_FENCES/,/[^\\]$$/p' flow/top/config.mk | \
 	sed -e 's/^export TOP_FENCES = //' -e 's/\\$$//')
 
-.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-final top-cuts top-check top-overlap-fault top-picture top-clean
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-eco top-final top-cuts top-check top-overlap-fault top-picture top-clean
 
 # STAGES
 # As at the tile, a stage runs only when the content of its inputs changed,
@@ -83,7 +83,7 @@ TOP_TILE_CHAINS = $(abspath $(TOP_TILE_VIEWS))/adt_tile.chains
 
 top-place: top-global-place
 	$(call top_stage,place,$(TOP_STAMPS)/global_place.sha $(TOP_TILE_CHAINS) flow/scripts/top_scan_step.tcl \
-		flow/scripts/top_scan_stitch.tcl flow/scripts/top_detail_place.tcl,\
+		flow/scripts/top_scan_stitch.tcl flow/scripts/top_detail_place.tcl flow/scripts/top_place_check.tcl,\
 		3_4_place_stitched.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc) \
 		bash -c 'TOP_RESULTS=$(TOP_RESULTS) ADT_ROOT=$(CURDIR) TILE_CHAINS=$(TOP_TILE_CHAINS) \
 			openroad -no_init -exit flow/scripts/top_scan_step.tcl && \
@@ -106,14 +106,27 @@ top-grt: top-cts
 		bash -c '$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt && \
 			test -s $(TOP_RESULTS)/5_1_grt.odb'
 
+# Filler cells are placed by a step of our own (flow/scripts/top_fill.tcl),
+# since the flow's ends with a placement check that the tiles' bounding boxes
+# fail.
 top-route: top-grt
-	$(call top_stage,route,$(TOP_STAMPS)/grt.sha flow/scripts/top_drt_layers.tcl,\
-		5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc) \
-		$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_stage,route,$(TOP_STAMPS)/grt.sha flow/scripts/top_drt_layers.tcl flow/scripts/top_fill.tcl \
+		flow/scripts/top_place_check.tcl,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc) \
+		bash -c '$(TOP_FLOW) do-5_2_route && \
+			$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell && \
+			test -s $(TOP_RESULTS)/5_3_fillcell.odb && $(TOP_FLOW) do-5_route do-5_route.sdc'
 
-top-final: top-route
-	$(TOP_FLOW) do-finish
-	$(TOP_FLOW) do-gds
+# The timing ECO on the routed top (flow/scripts/top_eco.tcl) writes the
+# database that the flow's final report and GDS start from.
+top-eco: top-route
+	$(call top_stage,eco,$(TOP_STAMPS)/route.sha flow/scripts/top_eco.tcl,6_1_fill.odb 6_1_fill.sdc) \
+		bash -c '$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+			test -s $(TOP_RESULTS)/6_1_fill.odb'
+
+top-final: top-eco
+	$(call top_stage,final,$(TOP_STAMPS)/eco.sha flow/scripts/top_set_rc.tcl,\
+		6_final.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds) \
+		$(TOP_FLOW) do-6_final.sdc do-6_report do-gds
 
 top-cuts: top-place
 	$(TOP_GEOMETRY) TOP_RESULTS=$(TOP_RESULTS) ADT_ROOT=$(CURDIR) \

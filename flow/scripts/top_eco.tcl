@@ -1,0 +1,118 @@
+# TIMING ECO ON THE ROUTED TOP
+# The last setup and hold misses are repaired on the routed database with
+# parasitics extracted from its wires, one corner each, and only the nets
+# that the repair touched are routed again. The result takes the place of
+# the flow's density fill step (6_1_fill), which has nothing to do on this
+# platform, so that the flow's final report and GDS follow from it.
+utl::set_metrics_stage "eco__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] top_place_check.tcl]
+source $::env(PRE_DETAIL_ROUTE_TCL)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Parasitics from the routed wires, read for each corner on its own: read
+# once, the fast corner's hold came out several ps off.
+proc eco_parasitics {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report {label} {
+  puts "top eco: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+# Each net's pins, and each cell's master and place, before the repair.
+proc eco_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+eco_parasitics 5_4_eco_before
+eco_report "before the repair, with extracted parasitics"
+
+lassign [eco_snapshot] cells_before nets_before
+remove_fillers
+# Every call of global_route sets the router's options afresh, so each names
+# the flow's arguments, with the overflow allowed.
+global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+repair_timing_helper
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+top_check_placement "top eco"
+
+# The wires of every net whose pins changed, or whose cells were resized or
+# moved, go, so that the router lays them again.
+lassign [eco_snapshot] cells_after nets_after
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [[$iterm getInst] getName]
+      if {![dict exists $cells_before $inst] || [dict get $cells_before $inst] ne [dict get $cells_after $inst]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    incr touched
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set added 0
+foreach name [dict keys $cells_after] {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  }
+}
+utl::info FLW 1145 "top eco: $added cells added, $touched nets to route again"
+
+global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+top_check_placement "top eco fill"
+global_connect
+
+eco_parasitics 5_4_eco_after
+eco_report "after the repair, with extracted parasitics"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
