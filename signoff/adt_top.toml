@@ -2,10 +2,15 @@ include = "signoff/adt_top.limits.toml"
 design = "design.json"
 patience = 8
 
+# The flow's work folder; a trial run in another folder is judged with
+# -D top_work=FOLDER.
+[vars]
+top_work = "build/top"
+
 [files]
-synth = "build/top/results/asap7/adt_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/adt_top/base/6_final.odb"
-gds = "build/top/results/asap7/adt_top/base/6_final.gds"
+synth = "$top_work/results/asap7/adt_top/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/adt_top/base/6_final.odb"
+gds = "$top_work/results/asap7/adt_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

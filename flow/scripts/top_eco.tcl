@@ -65,6 +65,7 @@ remove_fillers
 global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 repair_timing_helper
 set_placement_padding -global -left 0 -right 0
+top_move_to_rows "top eco"
 detailed_placement
 top_check_placement "top eco"
 

@@ -27,6 +27,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global -left 0 -right 0
 repair_design_helper
 global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+top_move_to_rows "top global route, after repair_design"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -34,6 +35,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+top_move_to_rows "top global route, after repair_timing"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
