@@ -45,7 +45,7 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 name = "adt_tile"
 lef = "build/tile/views/adt_tile.lef"
 gds = "build/tile/results/asap7/adt_tile/base/6_final.gds"
-lib = { slow = "build/tile/views/adt_tile_ss.lib", fast = "build/tile/views/adt_tile_ff.lib" }
+lib = { slow = "build/tile/views/adt_tile_ss.lib", typical = "build/tile/views/adt_tile_tt.lib", fast = "build/tile/views/adt_tile_ff.lib" }
 report = "build/signoff/adt_tile/report.json"
 
 [[allow]]
@@ -58,3 +58,39 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and the chains stitched with lockup latches by the layout scripts after synthesis"
+
+# CLOCK-DOMAIN CROSSINGS
+# The specification's schemes (Clocks and resets): handshakes through
+# two-flop synchronizers, data held on each side while its request or
+# acknowledge is high, and a reset synchronizer for each reset pin.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_bist.active", "u_control.u_bist.start_acknowledge", "u_control.u_reg_port.core_request", "u_control.u_regfile.core_acknowledge", "u_control.u_tap.bist_request"]
+reason = "request, acknowledge and active flags of the register port's and the TAP's handshakes with the core, each through a two-flop synchronizer (adt_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_reg_port.held_we", "u_control.u_reg_port.held_addr", "u_control.u_reg_port.held_wdata"]
+reason = "held by the register port while its request is high; the core loads them through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regfile.core_rdata"]
+reason = "held by the core while its acknowledge is high; the register port loads it when the synchronized acknowledge completes the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_bist.done", "u_control.u_bist.refused", "u_control.u_bist.weight_fail", "u_control.u_bist.centroid_fail", "u_control.u_bist.spy_fail"]
+reason = "BIST status, which changes only while the BIST runs; the TAP reads it as zero while the synchronized active flag or its own handshake is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n", "trst_n"]
+modes = ["func", "bist"]
+reason = "each reset pin enters its domain through a reset synchronizer (adt_reset_sync) that asserts at once and releases on the second clock edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n", "trst_n"]
+modes = ["capture"]
+reason = "in test_mode each reset synchronizer's output is replaced by its pin, so that the tester drives the domain's reset directly"

@@ -221,7 +221,7 @@ foreach column {0 1 2 3} {
 
 # The latest arrival of a rising clock edge at each register clock pin, over
 # the corners, by database pin.
-proc clock_arrivals {} {
+proc clock_arrivals {{clock clk}} {
   sta::worst_slack_cmd max
   set arrivals {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -230,7 +230,7 @@ proc clock_arrivals {} {
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ \S+ \S+ clk \^ \(clock prop} [$path tag]]} {
+      if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop" [$path tag]]} {
         set arrival [$path arrival]
         if {$latest eq "" || $arrival > $latest} {
           set latest $arrival
@@ -342,6 +342,45 @@ proc trim {groups master prefix {target {}}} {
 trim $root_groups $buffer_master clk_root_trim
 set target [trim $inner_groups $buffer_master clk_trim]
 trim $leaf_groups $buffer_master clk_leaf_trim $target
+
+# REGISTER CLOCK
+# In shift mode the tester drives clk and reg_clk in phase, and sign-off
+# times the register port's crossings into the core like any path. With the
+# core's tree about 500 ps longer, those paths missed hold by up to 488 ps
+# in round 5. reg_clk's tree is delayed at its root to the mean arrival of
+# clk at the top's registers.
+proc mean_arrival {clock} {
+  set arrivals [clock_arrivals $clock]
+  if {![dict size $arrivals]} {
+    utl::error FLW 1151 "top clock: no register is clocked by $clock"
+  }
+  return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+}
+set reg_clk_net [[[$block findBTerm reg_clk] getNet] getName]
+set reg_clk_loads [[$block findNet $reg_clk_net] getITerms]
+if {[llength $reg_clk_loads] != 1} {
+  utl::error FLW 1152 "top clock: reg_clk drives [llength $reg_clk_loads] pins, its tree one root"
+}
+estimate_parasitics -placement
+set core_arrival [mean_arrival clk]
+set register_arrival [mean_arrival reg_clk]
+set step {}
+set added 0
+while {$added < 64} {
+  set gap [expr {$core_arrival - $register_arrival}]
+  if {$gap <= ($step eq "" ? 10e-12 : $step / 2)} {
+    break
+  }
+  set root [lindex [[$block findNet $reg_clk_net] getITerms] 0]
+  delay_entry $buffer_master $root reg_clk_delay_$added
+  incr added
+  estimate_parasitics -placement
+  set now [mean_arrival reg_clk]
+  set step [expr {$now - $register_arrival}]
+  set register_arrival $now
+}
+utl::info FLW 1153 [format "top clock: %d buffers ahead of reg_clk's tree, its registers at %.1f ps against clk's %.1f ps" \
+  $added [expr {$register_arrival * 1e12}] [expr {$core_arrival * 1e12}]]
 
 # CONSTRAINTS AGAIN
 # The port budgets count from the mean clock arrival at the registers, which

@@ -118,6 +118,52 @@ for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $row_height}
 place_endcaps -left_edge $tap_master -right_edge $tap_master
 place_tapcells -master $tap_master -distance 25
 
+# The tap command left the notch rows, about 56 to 60 um long, with taps at
+# their two ends only, so a cell in the middle stood 30.078 um from the
+# nearest tap against 30 um at most. Every gap that leaves a point more than
+# 25 um from a tap gets taps of its own, evenly spaced.
+set tap_inst_master [[ord::get_db] findMaster $tap_master]
+set tap_reach [um 25]
+set taps_by_row {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_inst_master} {
+    set box [$inst getBBox]
+    dict lappend taps_by_row [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set added_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set centres {}
+  if {[dict exists $taps_by_row [$box yMin]]} {
+    foreach x [dict get $taps_by_row [$box yMin]] {
+      if {$x >= $x0 && $x <= $x1} {
+        lappend centres $x
+      }
+    }
+  }
+  set points [lsort -integer [list $x0 {*}$centres $x1]]
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    set left [lindex $points [expr {$index - 1}]]
+    set right [lindex $points $index]
+    set outer [expr {$left == $x0 || $right == $x1}]
+    set span [expr {$right - $left}]
+    set pieces [expr {$outer ? int(ceil(double($span) / $tap_reach)) : int(ceil(double($span) / (2 * $tap_reach)))}]
+    for {set piece 1} {$piece < $pieces} {incr piece} {
+      set x [expr {$left + $span * $piece / $pieces}]
+      set site_x [expr {$x0 + (($x - $x0) / $site_width) * $site_width}]
+      set tap [odb::dbInst_create $block $tap_inst_master TAP_NOTCH_$added_taps]
+      $tap setOrient [$row getOrient]
+      $tap setLocation $site_x [$box yMin]
+      $tap setPlacementStatus FIRM
+      incr added_taps
+    }
+  }
+}
+utl::info FLW 1150 "top rows: $added_taps taps added where a point of a row stood more than 25 um from a tap"
+
 set notch_rows 0
 foreach notch $notches {
   set rows [rows_inside $notch]

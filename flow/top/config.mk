@@ -56,7 +56,7 @@ export MAX_ROUTING_LAYER = M7
 # SCAN
 # Plain flops become scan flops before placement, so that placement sees
 # their area. Synchronizers and the TAP stay off the chains.
-export POST_FLOORPLAN_TCL = $(ADT_ROOT)/flow/scripts/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(ADT_ROOT)/flow/scripts/top_scan_swap.tcl
 export SCAN_EXCLUDE = u_control/u_tap/* *_sync/*
 
 # PLACEMENT

@@ -22,9 +22,13 @@ export PRE_DETAIL_ROUTE_TCL = $(ADT_ROOT)/flow/scripts/top_drt_layers.tcl
 export DETAILED_ROUTE_END_ITERATION = 8
 
 # GDS
-# The tile's own GDS goes into the merge. The SRAMs are abstracts without a
-# layout, which the platform allows.
-export ADDITIONAL_GDS = $(TOP_TILE_GDS)
+# The flow's merge reads a block's GDS into the top's layout by cell name,
+# and the tile's generated vias share their names with the top's: round 5's
+# merge added each to the other, and sign-off found the tile not drawn as in
+# its own GDS. The merge therefore leaves the tile empty, as it does the
+# SRAMs, which are abstracts without a layout, and the final step copies the
+# tile's GDS in as new cells (flow/scripts/top_gds_tile.py).
+export GDS_ALLOW_EMPTY = fakeram.*|adt_tile
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(ADT_ROOT)/flow/scripts/top_set_rc.tcl

@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 TOP_CORES ?= 7
-TOP_WORK := $(CURDIR)/build/top
+TOP_WORK ?= $(CURDIR)/build/top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/adt_top/base
 
 # The tile's own LEF and Liberty, as the tile's flow writes them.
@@ -64,7 +65,7 @@ top-synth: $(TOP_TECH_LEF) $(TOP_TILE_VIEWS)/adt_tile.lef
 top-floorplan: top-synth
 	$(call top_stage,floorplan,$(TOP_STAMPS)/synth.sha flow/scripts/top_die.tcl flow/scripts/top_geometry.tcl \
 		flow/scripts/top_pins.tcl flow/scripts/top_macros.tcl flow/scripts/top_rows.tcl flow/scripts/top_pdn.tcl \
-		flow/scripts/top_stage_b.tcl flow/scripts/scan_swap.tcl,\
+		flow/scripts/top_stage_b.tcl flow/scripts/scan_swap.tcl flow/scripts/top_scan_swap.tcl,\
 		2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb \
 		2_floorplan.odb 2_floorplan.sdc) $(TOP_FLOW) floorplan
 
@@ -124,9 +125,12 @@ top-eco: top-route
 			test -s $(TOP_RESULTS)/6_1_fill.odb'
 
 top-final: top-eco
-	$(call top_stage,final,$(TOP_STAMPS)/eco.sha flow/scripts/top_set_rc.tcl,\
-		6_final.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds) \
-		$(TOP_FLOW) do-6_final.sdc do-6_report do-gds
+	$(call top_stage,final,$(TOP_STAMPS)/eco.sha flow/scripts/top_set_rc.tcl flow/scripts/top_final_names.tcl \
+		flow/scripts/top_gds_tile.py $(TOP_TILE_GDS),\
+		6_final.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef 6_1_merged.gds 6_final.gds) \
+		bash -c '$(TOP_FLOW) do-6_final.sdc do-6_report do-gds && \
+			$(PYTHON_EXE) flow/scripts/top_gds_tile.py --gds $(TOP_RESULTS)/6_1_merged.gds \
+				--tile $(TOP_TILE_GDS) --out $(TOP_RESULTS)/6_final.gds'
 
 top-cuts: top-place
 	$(TOP_GEOMETRY) TOP_RESULTS=$(TOP_RESULTS) ADT_ROOT=$(CURDIR) \
