@@ -47,12 +47,12 @@ set_output_delay {*}$clk_edge -max 380 $result_outputs
 set_output_delay {*}$clk_edge -min 0 $result_outputs
 
 # SCAN PORTS
-# The chains are idle during capture, so their ports get no outside delay.
+# The chains are idle during capture, and the scan ports take the event ports' budget.
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_edge -max 0 $scan_inputs
+set_input_delay {*}$clk_edge -max 425 $scan_inputs
 set_input_delay {*}$clk_edge -min 0 $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_edge -max 0 $scan_outputs
+set_output_delay {*}$clk_edge -max 425 $scan_outputs
 set_output_delay {*}$clk_edge -min 0 $scan_outputs
 
 # REGISTER PORT

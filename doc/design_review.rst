@@ -4,9 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each fault that could be shown is listed
 with the case that fails, the change made and what covers it now. A second
-set of cases (S1 to S4) was worked through the plan later. "Bench" names a
-run of ``tb/adt_tb.sv``, and the state of each cover is given in the last
-column.
+set of cases (S1 to S9) came later, from the plan and from runs. "Bench"
+names a run of ``tb/adt_tb.sv``, and the state of each cover is given in
+the last column.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +28,12 @@ column.
        broadcast. Each cut has a track budget, and the crossing at P1 runs
        on M6 over the SRAM.
      - Track count at each cut on the placed top (``runs/top_place_02.rst``):
-       459 nets at P1 against 466 tracks. Global route of round 4
-       (``runs/top_route_01.rst``) still overflows along the spine, 13,913
-       after five iterations (open).
+       459 nets at P1 against 466 tracks. On round 5's routed top
+       (``scripts/check_spine_cuts.py``, ``runs/top_route_02.rst``) the
+       cuts carry 219, 388, 370 and 335 nets on M2, M4 and M6, against 622
+       tracks and a budget of 528. Global route still leaves 312 to 420 of
+       overflow between the cuts, and round 5's detailed route 1,270
+       violations along the spine and in P1 (open).
    * - R2
      - Per-column chains cannot balance: P3 holds the 1,280 threshold flops
        and P0 none, about 15% apart against a 1% limit.
@@ -39,8 +42,7 @@ column.
        slices, one per chain.
      - Tile chains of 498 and 499 flops. The top's 32 chains are 1,185 to
        1,187 flops (0.17%), and the scan shift simulation passes through all
-       of them on the netlist after the clock tree
-       (``runs/top_route_01.rst``); the routed top is not simulated yet.
+       of them on round 5's routed netlist (``runs/top_route_02.rst``).
    * - R3
      - ``rst_n`` falls mid-event with ``ev_valid`` high, and a synchronously
        reset ``ev_ready`` takes a beat while the core is in reset.
@@ -107,7 +109,8 @@ column.
      - 0.4% in the tile and 2.0% in the top, bump feed points on the M9
        straps, and an M7 to M9 mesh sized from the bump pitch.
      - ``signoff`` ir: tile 0.27% against 0.4% (``runs/tile_route_01.rst``);
-       the top is not routed yet.
+       round 5's top 7.85% on VDD at the centroid SRAM, against 2%, with the
+       top's M9 pin shapes as sources (open, ``runs/top_route_02.rst``).
    * - R12
      - Sizing the tile from the plain flops reads 62% after the scan swap,
        and a notch of 0.6 of the height leaves the pocket too short for the
@@ -133,8 +136,10 @@ column.
        The sign-off overlap item stays open as a tool limitation, and our own
        check that no top instance touches the L stands in.
      - ``runs/top_place_01.rst`` records what each tool does with the L;
-       ``scripts/check_l_overlap.py`` passes on the placed top and fails on
-       a cell moved into an L.
+       ``scripts/check_l_overlap.py`` passes on the placed top and on round
+       5's final database, and fails on a cell moved into an L. Sign-off's
+       placement padding and macro overlap items stay open with 'tool:'
+       rows in ``signoff/pending``.
    * - S1
      - ``rst_n`` alone after beat 2 of an event: the source still holds
        beat 3, which the engine then takes as beat 0, and every later event
@@ -182,3 +187,36 @@ column.
      - The bias bank moves to P0, which holds only the event input and has
        no SRAM. Its 128-bit header crosses the P0 cut, which carried 109 nets.
      - Global route of ``runs/top_route_01.rst``.
+   * - S7
+     - The bench's BIST run pulses ``scan_en`` in functional mode. In round
+       5's final netlist every top scan flop selected its scan input on
+       ``scan_en`` alone, so the pulse shifted every chain, and the run
+       failed after it (``res_data`` changing while ``res_valid`` was low,
+       ``reg_ack`` with no transfer).
+     - high
+     - The top's scan flops select on ``scan_en`` and ``test_mode``
+       together, the net that already enables the top's clock gates in
+       test. The tiles keep ``scan_en``, which their clock gates take.
+     - ``signoff`` gatesim of round 5 (``runs/top_route_02.rst``); the fix
+       is in round 7's floorplan, not yet run to a final netlist (open).
+   * - S8
+     - The flow's GDS merge reads the tile's GDS into the top's layout by
+       cell name. The tile's generated vias share the top's via names, so
+       each was added to the other: the tile in the top's GDS was not drawn
+       as in its own GDS, and the top's vias took the tile's shapes.
+     - high
+     - The merge leaves the tile empty, and ``flow/scripts/top_gds_tile.py``
+       copies the tile's GDS in as new cells and checks every layer's shape
+       count against the tile's own GDS.
+     - ``signoff`` lvs on round 5's GDS: the cells item failed with the
+       flow's merge and passed with the copied tile; the script fails on a
+       top whose tile is not empty.
+   * - S9
+     - In shift mode ``clk`` and ``reg_clk`` are timed in phase, and the
+       core's tree is about 500 ps longer than the register port's: round 5
+       missed hold by up to 488 ps from the register port into the core.
+     - medium
+     - ``reg_clk``'s tree is delayed at its root to the mean arrival of
+       ``clk`` at the top's registers (``flow/scripts/top_post_cts.tcl``).
+     - ``signoff`` slack in shift mode (open until a round with the fix is
+       routed).

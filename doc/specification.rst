@@ -457,6 +457,11 @@ definitions are traced from the routed top into ``adt_top.chains``, one line
 a chain, with tile segments as ``TILE:CHAIN:LENGTH``. A latch adds no shift
 cycle, so a chain's length counts flops only.
 
+The top's scan flops select their scan input on ``scan_en`` and
+``test_mode`` together, the same net that enables the top's clock gates in
+test, so a ``scan_en`` pulse in functional mode shifts none of the top's
+state. The tiles take ``scan_en`` alone, for their flops and clock gates.
+
 Memory BIST
 -----------
 
@@ -544,7 +549,9 @@ The top routes signals to M7, and M8 and M9 carry only power.
 Each pocket's modules are fenced to it through placement. Repeaters that
 repair adds on long nets after global placement are not held to their
 module's pocket: they stay along their nets in the spine and channels,
-or join the pocket they stand in.
+or join the pocket they stand in. The rows in the notches are rebuilt
+around the tiles' L and the SRAMs, with taps wherever a point of a row would
+stand more than 25 um from one (the rule allows 30).
 
 Clocking
 --------
@@ -563,6 +570,11 @@ to the tile pins' arrival plus the tile's insertion delay (246 ps at SS, from
 the tile's Liberty view). Each SRAM has its own clock buffer in its pocket's
 tree, trimmed to the flops' arrival.
 
+In shift mode ``clk`` and ``reg_clk`` come from one tester clock in phase.
+``reg_clk``'s tree is delayed at its root to the mean arrival of ``clk`` at
+the top's registers, so that paths between the register port and the core
+keep their hold margin in shift.
+
 Power
 -----
 
@@ -574,6 +586,10 @@ power is 2.4% at the workload's power, and it is split 0.4% in the tile and
 
 Hand-off views
 --------------
+
+The top's GDS holds the tile's own GDS, copied in as new cells, since the
+tile's generated vias share the names of the top's; the tile in it is drawn
+exactly as in the tile's GDS, layer by layer.
 
 ``make views`` gathers in ``build/handoff`` for each level the GDS, the
 netlist, the SPEF and the SDCs, and the LEF, the Liberty views and the scan

@@ -91,3 +91,24 @@ Each run's record is beside this file.
      - not run
      - not read
 
+   * - top_route_02 (round 5)
+     - b092f1d, routed with the layer fix of 46767c1; GDS with the tile
+       copied in (834e814)
+     - adt_top
+     - GDS; ``signoff run`` in full: SIGNOFF FAIL, 15 checks pass
+     - -937.3 (SS, sign-off)
+     - -155,900
+     - -245.1 (func), -488.4 (shift)
+     - 312; 1,270 router violations after eight iterations
+     - 9,065 markers on 173 of 864 windows (first run)
+     - 4,775
+   * - top_route_02 (round 6)
+     - 46767c1, then 4387fe8 for the global route
+     - adt_top
+     - global route, resistance-aware; repair after it stopped by hand
+     - -5.7 after the tree; -452.8 with global-route parasitics
+     - not read
+     - +9.2 after the tree; -58.9 with global-route parasitics
+     - 420 at iteration 15
+     - not run
+     - not read

@@ -13,3 +13,19 @@ adt_tile,setup_slack_ns,0.00091
 adt_tile,synth_cells,25297
 adt_tile,timed_endpoints,24456
 adt_tile,wire_length_um,115693
+adt_top,bench_bist_cycles,6611
+adt_top,bench_frame_cycles,212
+adt_top,bench_latency_cycles,539
+adt_top,cell_area_um2,4775.12
+adt_top,core_area_um2,79379.8
+adt_top,die_area_um2,80926.4
+adt_top,excepted_endpoints,2576
+adt_top,exceptions,57
+adt_top,hold_slack_ns,-0.48835
+adt_top,max_delays_ns,58.941
+adt_top,period_ns,0.941
+adt_top,power_mw,55.4323
+adt_top,setup_slack_ns,-0.937294
+adt_top,synth_cells,22886
+adt_top,timed_endpoints,60291
+adt_top,wire_length_um,534910

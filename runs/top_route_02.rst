@@ -45,6 +45,136 @@ capacity) only to keep M7 open over the tiles
     [INFO DRT-0199]   Number of violations = 22538.    (iteration 0)
     [INFO DRT-0199]   Number of violations = 9031.     (iteration 1)
     [INFO DRT-0199]   Number of violations = 7837.     (iteration 2)
+    [INFO DRT-0199]   Number of violations = 3242.
+    [INFO DRT-0199]   Number of violations = 1967.
+    [INFO DRT-0199]   Number of violations = 1674.
+    [INFO DRT-0199]   Number of violations = 1464.
+    [INFO DRT-0199]   Number of violations = 1342.
+    [INFO DRT-0199]   Number of violations = 1280.     (iteration 7, the last)
+    Elapsed time: 2:22:11[h:]min:sec. ... Peak memory: 20143300KB.
+
+Filler cells went in by the project's own step (``flow/scripts/top_fill.tcl``,
+since the flow's ends with a placement check that the tiles' bounding boxes
+fail), the density fill step copied the database, and the flow's final
+report and GDS followed. The final report's own drop analysis, which feeds
+every top strap, gave 6.64% on VDD and 4.35% on VSS.
+
+Round 5's sign-off
+------------------
+
+``signoff run signoff/adt_top.toml -D top_work=build/top5r`` ran in full on
+round 5's final database and GDS. The first attempt stopped its netlist
+checks at once: Yosys refused the netlist written from the database, since
+each clock buffer of the project's tree scripts drives a net of its own
+name. The final report now renames such nets first
+(``flow/scripts/top_final_names.tcl``, 425 nets), and the final report and
+GDS of round 5 were made again with it.
+
+The first full run (configuration of commit f684a2c with the tile's
+typical Liberty added) ended ``SIGNOFF FAIL adt_top``, 15 checks passed.
+Besides the misses of the layout, three came from the configuration and the
+merge, and were mended for a second run:
+
+- crossings: the top's configuration listed no ``[[crossing]]``; the
+  specification's schemes are now listed (synchronizers of the
+  handshakes, held data qualified by them, reset synchronizers, and the
+  reset bypass in capture mode).
+- lvs and drc: the tile in the top's GDS was not drawn as in its own GDS
+  (design review S8). ``flow/scripts/top_gds_tile.py`` copied the tile's GDS
+  into round 5's merge made without it, and that GDS was judged in the
+  second run.
+- sdc: the scan ports had no outside delay outside shift mode; they take
+  the event ports' budget in the mode SDCs now, after the second run.
+
+The second run (``--record``, on the configuration of commit 834e814 with
+the tile's typical Liberty and a trial ``[[inserted]]`` entry) judged the
+same database with the copied tile, and ended ``SIGNOFF FAIL adt_top`` with
+16 checks passed:
+
+==============  ========  ==================================================
+check           result    figure
+==============  ========  ==================================================
+lock, design    pass
+bench           pass      10 of 10 runs; latency 539, frame 212, BIST 6,611
+coverage        pass      lines 100%, branches 100%
+mutants         pass      29 of 30, 20 of 20
+gatesim         fail      the BIST run on the final netlist (design review S7)
+size            pass      22,886 cells synthesized
+equiv, rtl      error     a trial ``[[inserted]]`` entry naming the tiles'
+                          scan inputs, which signoff refuses; the first run
+                          failed only on those 64 tile pins
+structure       pass      67 listed lockup latches
+crossings       pass      12 of 12
+placement       fail      tile padding (tool), 414 cells over 30 um from a tap
+macros          fail      77,591 bounding-box overlaps (tool)
+grid            pass
+routing         fail      1,270 router violations
+power           pass      55.4 mW, of which 44.1 mW the tiles and SRAMs
+ir              fail      7.85% VDD, 4.79% VSS (at most 2%)
+drc             fail      115 markers in judged rules on 173 of 864 windows
+lvs             fail      83 shorts; the cells now match
+corners         pass
+parasitics      pass
+slack           fail      setup -937.3 ps (SS), hold -245.1 ps (func, SS),
+                          -488.4 ps (shift, SS)
+clocks          fail      port registers up to 294.8 ps from the mean (47.1);
+                          skew 432.3 ps, latency 675.6 ps, slew 33.0 ps
+electrical      fail      1,029 slew and 38 capacitance misses at SS
+sdc             fail      scan ports outside shift (mended after the run)
+constrained     pass
+exceptions      pass
+levels, goals   pass
+record          n/a       the run wrote its figures to ``runs/signoff.csv``
+==============  ========  ==================================================
+
+Setup misses 1,150 of 14,946 endpoints at SS in func, by -155.9 ns in all.
+The worst setup and hold paths are those of the global route above: the
+collapsed repeaters (slew up to 3.02 ns at ``u_batch_table/wire517/A``) and
+the column's stage B behind a clock net routed round the congestion. The
+shift-mode hold misses run from the register port into the core (design
+review S9). The drop is worst at the centroid and spy SRAMs, with the top's
+21 M9 pin shapes of each net as sources.
+
+The first run's DRC on the flow's merged GDS found 9,065 markers in rules
+that stock blocks keep (M4.W.3 6,576, M4.S.1 1,948, M4.AUX.3 434, and
+others) on 173 of the die's 864 windows. On the GDS with the copied tile the
+same windows gave 115 (M4.S.2 72, M5.S.2 14, V4.S 12, and fewer in six more
+rules), around the weight SRAM in P1 and along the spine, where the detailed
+route left its violations; most of the first run's markers came from the
+vias that the merge had doubled.
+
+Own checks on round 5
+---------------------
+
+- Scan shift simulation (``scripts/scan_shift.py``) on the routed netlist
+  with the routed tile: PASS, 32 chains of 1,185 to 1,187 flops, spread 2
+  (0.17%), 67 lockup latches.
+- Track use at the spine cuts (``scripts/check_spine_cuts.py``) on the
+  final database::
+
+      cut         x_um    M2    M4    M6  total  tracks  budget    use
+      P0        57.402    58   111    50    219     622     528  35.2%
+      P1       192.618   162   148    78    388     622     528  62.4%
+      P2       327.834   156   145    69    370     622     528  59.5%
+      P3       463.050   104   153    78    335     622     528  53.9%
+
+  It failed as it should with a budget of half the tracks (cuts P1 to P3
+  over 311), and on a database without routed nets.
+- SLVT share (``scripts/check_slvt.py``): PASS, 22.1% of the top's own
+  cells, 14.9% with the tiles; 263,253 standard cells in all.
+- No instance on a tile's L (``scripts/check_l_overlap.py``): PASS, 0 of
+  114,458 instances.
+- Four-state simulation (``scripts/four_state.py``) of the routed netlist
+  with the routed tile: PASS, every judged output known after reset.
+- Flat timing across both levels in sta (``scripts/flat_timing.py``, each
+  tile copy with the tile's sign-off SPEF, the top with its own): FAIL, as
+  the top's own timing does. Func at SS: setup -937.3 ps (TNS -157.4 ns),
+  hold -294.7 ps, from a flop inside ``u_tile_3`` to the lockup latch after
+  its chain, 50 ps worse than the top's run sees through the tile's view.
+  Shift: hold -488.4 ps at SS, and ``check_setup`` is not clean, since the
+  script lifts the case analysis on ``scan_en`` in shift mode and then
+  leaves the port without an input delay; that is a fault of the script,
+  not yet mended.
 
 Round 6
 -------
@@ -89,3 +219,28 @@ but its incremental routes refuse any overflow (GRT-0116): every call of
 ``global_route`` sets the router's options afresh, and the flow names them
 only on the first. The top's step (``flow/scripts/top_grt.tcl``) now
 repairs with global-route parasitics and names the options on each call.
+
+The first run of that step stopped in legalization after ``repair_design``
+(DPL-0036): repair had put wire buffers over the tiles, farther from any row
+than the legalizer looks. Cells that stand on no row now move to the nearest
+row first (``top_move_to_rows`` in ``flow/scripts/top_place_check.tcl``;
+3,057 cells on round 6's unlegalized placement, none on a second pass). The
+second run reached ``repair_design`` again and was stopped by hand in it,
+10 minutes in with 2,000 of 30,930 nets done while the sign-off run and
+round 7 shared the machine; round 7 carries the same step. Round 6 has no
+result after its global route.
+
+Round 7
+-------
+
+Round 7 (commit 834e814, in ``build/top7``) starts from synthesis with the
+fixes that round 5's sign-off run called for:
+
+- taps in the notch rows, wherever a point of a row stood more than 25 um
+  from one (658 added; the first attempt marked them FIRM, which the
+  project's legalization takes for stage B, and stopped with DPL-0036, so
+  they are LOCKED like the flow's own);
+- the top's scan flops select on ``shift_enable`` (design review S7);
+- ``reg_clk``'s root delayed to ``clk``'s mean arrival (design review S9);
+- the tile's GDS copied in as new cells (design review S8), and nets that
+  share a clock buffer's name renamed before the final views.

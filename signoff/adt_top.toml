@@ -28,6 +28,16 @@ sdc = ["constraints/adt_top_capture.sdc"]
 name = "bist"
 sdc = ["constraints/adt_top_bist.sdc"]
 
+# SCAN PORTS OUTSIDE SHIFT
+# The specification's budget for the scan ports is for shift mode. In the
+# other modes the chains are idle (scan_en held at 0), and the scan ports
+# take the event ports' budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

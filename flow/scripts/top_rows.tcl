@@ -157,7 +157,7 @@ foreach row [$block getRows] {
       set tap [odb::dbInst_create $block $tap_inst_master TAP_NOTCH_$added_taps]
       $tap setOrient [$row getOrient]
       $tap setLocation $site_x [$box yMin]
-      $tap setPlacementStatus FIRM
+      $tap setPlacementStatus LOCKED
       incr added_taps
     }
   }

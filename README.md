@@ -9,18 +9,19 @@ copies of one L-shaped tile (`adt_tile`) under a top (`adt_top`) that holds
 the weight, centroid and spy-buffer SRAMs, the registers, memory BIST and an
 IEEE 1149.1 TAP.
 
-![Top after its clock tree](runs/img/top_route_01.png)
+![The top's own wiring on M2 to M7, round 5 routed](runs/img/top_route_02.png)
 
 The design is **not signed off** as a whole. The tile (`adt_tile`) is
 routed and signed off: `signoff run` in full gave `SIGNOFF PASS adt_tile`
 on the layout built at commit 296929d, run again on the configuration of
-commit 5d98df5 with the same figures (`runs/tile_route_01.rst`). The top is
-placed, scan-stitched and clock-tree built, and globally routed with a small
-overflow left. Its first detailed route stopped on the spy SRAM's pins,
-which stood off the M4 tracks; the floorplan now puts every SRAM on them,
-and the top's detailed routing, GDS and sign-off run are the next step
-(`runs/top_route_01.rst`). The RTL is frozen at commit 5d98df5. Every
-open item is listed below and in `signoff/pending`.
+commit 5d98df5 with the same figures (`runs/tile_route_01.rst`). The top
+(`adt_top`) has been taken once from synthesis to GDS (round 5) and judged
+by `signoff run` in full: `SIGNOFF FAIL adt_top`, with 15 checks passing
+and the misses listed in `signoff/pending` (`runs/top_route_02.rst`). Its
+detailed route left 1,270 violations along the crowded spine, and its
+timing misses by 937 ps at SS. Round 7, with the causes found in round 5's
+paths and sign-off run mended, is under way (`runs/top_route_02.rst`). The
+RTL is frozen at commit 5d98df5.
 
 ## Targets and results
 
@@ -36,40 +37,49 @@ open item is listed below and in `signoff/pending`.
 | tile DRC, LVS | no class beyond a stock block's, clean | pass, pass | `runs/tile_route_01.rst` |
 | tile cells | about 24,000 (limit 72,000) | 25,297 synthesized | `runs/tile_place_01.rst` |
 | tile utilization at floorplan | 58% of the L | 58.0% | `runs/tile_place_01.rst` |
-| SLVT share | at most 35% a level | tile 13.9% (routed); top 22.2% of its own cells, 14.9% with the tiles (round 4 after the clock tree) | `scripts/check_slvt.py` |
-| whole design | about 205,000 instances | 263,527 standard cells (30,551 of the top's own, 29,122 a tile with its fill left out) and 3 SRAMs, round 4 after the clock tree | `scripts/check_slvt.py` |
+| SLVT share | at most 35% a level | tile 13.9% (routed); top 22.1% of its own cells, 14.9% with the tiles (round 5, routed) | `scripts/check_slvt.py`, `runs/top_route_02.rst` |
+| whole design | about 205,000 instances | 263,253 standard cells (30,277 of the top's own, 29,122 a tile, fill and taps left out) and 3 SRAMs, round 5 routed | `scripts/check_slvt.py`, `runs/top_route_02.rst` |
 | tile scan chains | 8, within one flop | 498 and 499, shift simulation passes on the routed netlist | `scripts/scan_shift.py` |
 | top cells of its own | 23,000 planned (limit 39,000) | 22,886 synthesized | `runs/top_route_01.rst` |
-| top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches; shift simulation passes on the netlist after the clock tree (round 3), not yet on the routed one | `runs/top_route_01.rst` |
+| top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches; shift simulation passes on round 5's routed netlist | `runs/top_route_02.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
-| top setup and hold after the clock tree | 0 ps or better | -52.5 ps, +9.2 ps (round 5, placement parasitics, both corners) | `runs/top_route_01.rst` |
-| top global route overflow | none | 312 after fifteen iterations, round 5 (open) | `runs/top_route_01.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: not run | `runs/tile_route_01.rst` |
+| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 6 after the clock tree, placement parasitics: -5.7 ps, +9.2 ps | `runs/top_route_02.rst` |
+| top routing | no violation | round 5: global route 312 overflow, detailed route 1,270 violations after eight iterations, 83 shorts in LVS; round 6 global route 420 overflow (open) | `runs/top_route_02.rst` |
+| top IR drop | 2.0% | round 5: 7.85% (VDD), 4.79% (VSS), worst at the SRAMs (open) | `runs/top_route_02.rst` |
+| top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528 | `scripts/check_spine_cuts.py` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, 15 checks pass (round 5) | `runs/tile_route_01.rst`, `runs/top_route_02.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
 views and abstract models, so the top's timing is an estimate.
 
 ## Open items
 
-- The top does not route clean yet. Its global route overflowed first on
-  the bias bank's read multiplexers beside the weight SRAM in P1 (now in
-  P0), and then along the spine, where the clock tree's non-default rules
-  held two tracks a net; with the rules off, 304 is left after fifteen
-  iterations. The spine's east-west demand is close to its tracks. Timing
-  after the clock tree is -50 ps at SS with placement parasitics, and
-  -1001 ps setup and -205 ps hold with global-route parasitics, not yet
-  diagnosed.
-- Routing, GDS, IR drop, the views and `signoff run` at the top, and the
-  own checks that need the routed top (flat timing, the scan shift
-  simulation through all 32 chains, the four-state simulation of the top's
-  final netlist) have not run. Their scripts run on the tile, and each was
-  seen to fail on a bad input.
-- The top's clock tree has about 700 ps of insertion delay at SS and adds
-  about 600 delay buffers, since the top's flops are balanced to the tile
-  pins plus the tile's 246 ps.
-- `signoff` checks of the top that are expected to need a `tool:` row once
-  they run: the macro overlap check compares bounding boxes, so it will
-  report every cell in a pocket; `scripts/check_l_overlap.py` stands in.
+Every miss of the top's sign-off run is a row of `signoff/pending`, with
+its figure. In short:
+
+- Routing along the spine. The spine carries every east-west net of the
+  top; the cuts at the pockets are within their budget (62% of the tracks
+  at most), but global route leaves 312 to 420 of overflow between them,
+  and round 5's detailed route ended with 1,270 violations, which give the
+  DRC markers (mostly M4 in P1 and along the spine) and 83 shorts in LVS.
+- Timing at the top: -937 ps setup in round 5, where the legalization had
+  moved the repeaters of long nets into far pockets and global route laid
+  long nets on M2. Round 6 keeps repeaters in place, routes the critical
+  nets resistance-aware and repairs after global route; its global route
+  reached -453 ps before that repair. Clock nets of the spine are still
+  routed round the congestion, which costs hold.
+- The stage B flops stand up to 295 ps from the mean clock arrival of the
+  registers on the top's ports, against 47 ps.
+- IR drop of 7.85% at the SRAMs against 2%, with the top's M9 pin shapes as
+  sources; the bumps are not yet given to `signoff` as sources.
+- Round 7 carries the fixes for the taps in the notch rows, the scan select
+  (the BIST run of the bench failed on the final netlist after a functional
+  `scan_en` pulse), the shift-mode hold from the register port, and the
+  GDS merge, none of them yet routed.
+- `signoff` cannot serve the L-shaped tile in two checks (placement padding,
+  macro overlap; `scripts/check_l_overlap.py` stands in) and cannot take the
+  tiles' scan inputs under `[[inserted]]` (equiv and rtl; the scan shift
+  simulation stands in). These rows start with 'tool:'.
 - One mutant survives at the top (`adt_batch_table.sv`, `collect_valid[3]`
   inverted). We read the code and did not simulate this: the inverted
   output also feeds the register's hold path, so the stored bit alternates
@@ -84,14 +94,14 @@ period, a wrong SPEF, a 5% limit, a cell moved into an L).
 
 | check | script | state |
 |---|---|---|
-| scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass, 498 and 499, spread 0.20%; top: pass on the netlist after the clock tree (round 3), 1,185 to 1,187, spread 0.17%; not run on a routed netlist |
-| no control output unknown after reset | `scripts/four_state.py` (Icarus) | tile: pass; top: pass on the netlist after the clock tree (round 4, scan stitched) with the routed tile; not run on a routed top |
-| flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | not run: needs the routed top |
-| SLVT share a level | `scripts/check_slvt.py` | pass: tile 13.9%, top 22.2% of its own cells (round 4, after the clock tree) |
+| scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass, 498 and 499, spread 0.20%; top: pass on round 5's routed netlist, 1,185 to 1,187, spread 0.17% |
+| no control output unknown after reset | `scripts/four_state.py` (Icarus) | tile: pass; top: pass on round 5's routed netlist with the routed tile |
+| flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | fail on round 5, as the top's own timing: setup -937.3 ps, hold -294.7 ps (func, SS); in shift mode the script leaves `scan_en` without an input delay, a fault of the script not yet mended |
+| SLVT share a level | `scripts/check_slvt.py` | pass: tile 13.9%, top 22.1% of its own cells (round 5, routed) |
 | tile utilization, keep-outs, pins, layers, chains, supplies | `scripts/check_floorplan.tcl` | pass (CI) |
 | top fences, channels, pockets, SRAM orientation, pins | `scripts/check_top_floorplan.py` | pass on the placed top, channels 5.346 um |
 | no top instance on a tile's L | `scripts/check_l_overlap.py` | pass on the placed top |
-| track use at each spine cut | `flow/scripts/top_spine_cuts.tcl` | not run on this round |
+| track use at each spine cut, routed | `scripts/check_spine_cuts.py` | pass on round 5: 388 nets at P1 at most, budget 528 |
 
 BIST through the TAP on the final netlist is the `bist` run of the bench,
 which `signoff` runs on the final netlist itself (its gatesim check), so the
@@ -103,7 +113,8 @@ paths, so no clock-slew check of our own applies.
 The project needs these installed tools: `signoff` (the sign-off command;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in
 `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
-Verilator 5, Icarus Verilog, KLayout and Python 3.
+Verilator 5, Icarus Verilog, KLayout, Python 3, and a Python with KLayout's
+module (`$PYTHON_EXE`) for the top's GDS step.
 
 ## Use
 
@@ -123,7 +134,7 @@ Other targets:
 | target | does |
 |---|---|
 | `make tile-place`, `make top-place` | each level through placement (the top's with its scan chains stitched) |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the top's clock tree, global and detailed route, GDS, and its LEF, Liberty at SS and FF, chain file and BIST SVF |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-views` | the top's clock tree, global route with repair, detailed route with fill, timing ECO on the routed database, final report and GDS with the tile's GDS copied in, and its LEF, Liberty at SS and FF, chain file and BIST SVF; `TOP_WORK=FOLDER` builds in another folder |
 | `make tile-final`, `make tile-views` | the routed tile and GDS; its LEF, Liberty at SS, TT and FF, and chain file |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each, and the own checks |
 | `make views` | the hand-off views of both levels in `build/handoff` |
