@@ -143,6 +143,11 @@ rules), around the weight SRAM in P1 and along the spine, where the detailed
 route left its violations; most of the first run's markers came from the
 vias that the merge had doubled.
 
+The top's hand-off views were written from round 5's final database
+(``make top-view-files TOP_WORK=build/top5r``): ``adt_top.lef``,
+``adt_top.chains``, ``adt_top_bist.svf`` and the Liberty views at SS and FF,
+each corner in a session of its own.
+
 Own checks on round 5
 ---------------------
 
@@ -244,3 +249,19 @@ fixes that round 5's sign-off run called for:
 - ``reg_clk``'s root delayed to ``clk``'s mean arrival (design review S9);
 - the tile's GDS copied in as new cells (design review S8), and nets that
   share a clock buffer's name renamed before the final views.
+- the timing ECO on the routed database (``flow/scripts/top_eco.tcl``, the
+  ``top-eco`` stage: repair with extracted parasitics, each corner read on
+  its own, and only the touched nets routed again), written this round and
+  not yet run on any database.
+
+After the clock tree, round 7 stood at -7.7 ps setup and +8.6 ps hold with
+placement parasitics, with 4,253 hold buffers; ``reg_clk``'s registers
+came to 595.4 ps against ``clk``'s 595.3 ps behind 21 delay buffers::
+
+    [INFO FLW-1150] top rows: 658 taps added where a point of a row stood more than 25 um from a tap
+    [INFO FLW-1156] top scan swap: 6041 scan flops select their scan input on shift_enable
+    [INFO FLW-1153] top clock: 21 buffers ahead of reg_clk's tree, its registers at 595.4 ps against clk's 595.3 ps
+    [INFO RSZ-0032] Inserted 4253 hold buffers.
+    worst slack max -7.74
+    worst slack min 8.58
+

@@ -127,7 +127,7 @@ equal the generator's output, then `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at the top, the tile's flow through placement with the
 floorplan and scan check (`scripts/check_floorplan.tcl`), and
 `signoff run --early` on the placed tile and on the top's synthesized
-netlist. It took 27 minutes on this machine, shared with other runs.
+netlist. It took 16 minutes on this machine, shared with other runs (commit 28ab47a).
 
 Other targets:
 
