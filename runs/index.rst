@@ -112,3 +112,15 @@ Each run's record is beside this file.
      - 420 at iteration 15
      - not run
      - not read
+   * - top_route_02 (round 7)
+     - 834e814 (taps LOCKED in 28ab47a)
+     - adt_top
+     - global route; its repair running
+     - -7.7 after the tree; -622.6 with global-route parasitics, -171.0
+       during the repair
+     - not read
+     - +8.6 after the tree; -63.7 with global-route parasitics
+     - 381 at iteration 15, 468 after repair_design
+     - not run
+     - not read
+

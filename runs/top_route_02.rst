@@ -265,3 +265,23 @@ came to 595.4 ps against ``clk``'s 595.3 ps behind 21 delay buffers::
     worst slack max -7.74
     worst slack min 8.58
 
+Round 7's global route left 381 of overflow after fifteen iterations (420
+in round 6), with -622.6 ps setup and -63.7 ps hold with its parasitics.
+The repair that follows it ran for the first time here: ``repair_design``
+inserted 879 buffers in 427 nets and resized 28 cells, 474 cells that stood
+on no row moved to the nearest one (13,399 um in all), and the incremental
+route kept the overflow (468) instead of stopping::
+
+    Total          4712416        960515           20.38%             9 /  1 / 381
+    worst slack max -622.61
+    worst slack min -63.71
+    [INFO RSZ-0038] Inserted 879 buffers in 427 nets.
+    [INFO FLW-1146] top global route, after repair_design: 474 cells stood on no row and were moved to the nearest one, 13399.3 um in all
+    Total          4712416        978319           20.76%            10 /  1 / 468
+    [INFO RSZ-0094] Found 411 endpoints with setup violations.
+
+``repair_timing`` then brought the worst setup slack to -171.0 ps within
+its first 200 passes, and stood there after 1,140 passes, on an endpoint at
+``u_control/u_regfile/core_rdata``; it was still running when this record
+was written, and round 7 has no result after its global route yet.
+

@@ -20,7 +20,8 @@ by `signoff run` in full: `SIGNOFF FAIL adt_top`, with 15 checks passing
 and the misses listed in `signoff/pending` (`runs/top_route_02.rst`). Its
 detailed route left 1,270 violations along the crowded spine, and its
 timing misses by 937 ps at SS. Round 7, with the causes found in round 5's
-paths and sign-off run mended, is under way (`runs/top_route_02.rst`). The
+paths and sign-off run mended, has reached its global route
+(`runs/top_route_02.rst`). The
 RTL is frozen at commit 5d98df5.
 
 ## Targets and results
@@ -75,7 +76,9 @@ its figure. In short:
 - Round 7 carries the fixes for the taps in the notch rows, the scan select
   (the BIST run of the bench failed on the final netlist after a functional
   `scan_en` pulse), the shift-mode hold from the register port, and the
-  GDS merge, none of them yet routed.
+  GDS merge. It reached global route (381 overflow) and the repair after it
+  (-622.6 ps before, -171.0 ps so far), and is not routed yet. The timing
+  ECO stage on the routed database is written and has not run.
 - `signoff` cannot serve the L-shaped tile in two checks (placement padding,
   macro overlap; `scripts/check_l_overlap.py` stands in) and cannot take the
   tiles' scan inputs under `[[inserted]]` (equiv and rtl; the scan shift
