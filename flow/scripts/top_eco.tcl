@@ -14,9 +14,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Parasitics from the routed wires, read for each corner on its own: read
-# once, the fast corner's hold came out several ps off.
+# once, the fast corner's hold came out several ps off. The platform has one
+# set of extraction rules, defined once for both extractions.
+define_process_corner -ext_model_index 0 X
 proc eco_parasitics {name} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
