@@ -19,6 +19,7 @@ model-check:
 	python3 model/test_adt_model.py
 	python3 model/gen_cases.py --out build/ci/cases > /dev/null
 	diff -r build/ci/cases tests/cases
+	python3 scripts/bump_sources.py --check signoff/adt_top_bumps.toml
 
 bench:
 	signoff run signoff/adt_top.toml --only lock,design,bench --out build/ci/top_bench

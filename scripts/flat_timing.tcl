@@ -141,9 +141,15 @@ if {[catch {
     # in shift mode every register behind a clock gate would go untimed. The
     # case on scan_en is lifted there. The functional paths then timed as
     # well have the 10 ns shift period and are not the ones that bind.
+    # Once free, scan_en is timed as the tester drives it, with the scan
+    # inputs' budget in this mode (3 ns late, 0 early, at the clock's mean
+    # arrival), so that the scan flops' SE pins are constrained endpoints.
     if {$mode eq "shift"} {
         unset_case_analysis [get_ports scan_en]
-        note "shift: scan_en left free so that gated registers keep their clock"
+        set scan_en_edge [at_mean_arrival clk]
+        set_input_delay {*}$scan_en_edge -max 3000 [get_ports scan_en]
+        set_input_delay {*}$scan_en_edge -min 0 [get_ports scan_en]
+        note "shift: scan_en left free so that gated registers keep their clock, with the scan inputs' budget"
     }
     note "$mode constraints read"
 

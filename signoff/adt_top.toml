@@ -1,4 +1,4 @@
-include = "signoff/adt_top.limits.toml"
+include = ["signoff/adt_top.limits.toml", "signoff/adt_top_bumps.toml"]
 design = "design.json"
 patience = 8
 

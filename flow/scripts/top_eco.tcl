@@ -64,7 +64,9 @@ remove_fillers
 # Every call of global_route sets the router's options afresh, so each names
 # the flow's arguments, with the overflow allowed.
 global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
-repair_timing_helper
+# Bounded as after global route: the worst path settles within about a
+# hundred passes, and later passes only trade other endpoints' slack.
+repair_timing_helper -max_passes 200
 set_placement_padding -global -left 0 -right 0
 top_move_to_rows "top eco"
 detailed_placement

@@ -18,6 +18,8 @@ estimate_parasitics -global_routing
 puts "top global route: before repair"
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/5_1_grt_paths_before_repair.rpt
 
 # REPAIR WITH GLOBAL-ROUTE PARASITICS
 # Placement estimates a wire at the layers' mean resistance, and the spine's
@@ -32,8 +34,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# The repair meets the worst path within about a hundred passes; after that
+# it only trades the total slack of the other endpoints, for an hour at this
+# size (round 7). Two hundred passes bound it, and the routed top's ECO
+# stage repairs again with extracted parasitics.
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -max_passes 200
 global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 top_move_to_rows "top global route, after repair_timing"
 detailed_placement
@@ -45,6 +51,8 @@ estimate_parasitics -global_routing
 puts "top global route: after repair"
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/5_1_grt_paths_after_repair.rpt
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

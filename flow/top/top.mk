@@ -102,7 +102,7 @@ top-cts: top-place
 # The flow's run target loses the script's exit status, so the stage checks
 # that the database was written.
 top-grt: top-cts
-	$(call top_stage,grt,$(TOP_STAMPS)/cts.sha flow/top/route.mk flow/scripts/top_grt.tcl \
+	$(call top_stage,grt,$(TOP_STAMPS)/cts.sha flow/top/route.mk flow/scripts/top_grt.tcl flow/scripts/top_place_check.tcl \
 		flow/scripts/top_grt_layers.tcl,5_1_grt.odb 5_1_grt.sdc route.guide) \
 		bash -c '$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt && \
 			test -s $(TOP_RESULTS)/5_1_grt.odb'
