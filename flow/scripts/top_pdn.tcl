@@ -30,15 +30,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 follow the top's own rows. M7 straps run north and south
-# over everything and join the tiles' M6 straps. M8 and M9 carry a mesh under
-# the 50 um bump array, with a VDD and a VSS strap under each bump row and
-# column and one more pair halfway between.
+# over everything and join the tiles' M6 straps. M8 and M9 carry only power:
+# a VDD and a VSS strap every 6.25 um, eight pairs to each bump pitch, so that
+# a pair lies under each bump row and column (the bumps' feed points,
+# signoff/adt_top_bumps.toml). The straps stay at 1.6 um, below the deck's
+# 2 um limit, with 1.05 um between pairs. With one pair every 25 um, round 5
+# read 9.3% of drop with the bumps as sources, and 3.0% on VDD with the
+# pairs every 6.25 um and M7 over the SRAMs (runs/top_route_02.rst).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.428
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 25.0 -offset 21.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 25.0 -offset 21.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 6.25 -offset 21.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 6.25 -offset 21.4
 
 # V6 cuts in an array stand 34 nm apart by default and the deck wants 45, and
 # V8 arrays break the GDS check unless their pitch is 114 nm.
@@ -49,16 +53,31 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 
 # SRAMS
-# M5 straps cross the SRAMs' M4 rails, and M6 straps carry them up to M7. The
-# M6 pairs stand 12 um and 72 um above each SRAM's floor, so none lies over
-# the spine, where the crossing past the weight SRAM runs on M6.
-define_pdn_grid -macro -cells {fakeram_256x128 fakeram7_128x64 fakeram7_256x32} -name sram \
-  -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.5 -pitch 60.0 -offset 12.0
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+# M5 straps cross the SRAMs' M4 rails, M6 pairs every 10 um carry them to M7,
+# and M7 straps every 2.7 um over each SRAM carry them to the M8 mesh. With a
+# single M6 pair and the top's M7 straps alone, each SRAM's current ran along
+# 0.12 um M5 straps to one M6 pair and up one M7 strap (round 5: 9.3% on VDD
+# at the centroid SRAM, 6.6% on VSS at the spy SRAM). No M6 pair lies over
+# the spine, where the crossing past the weight SRAM runs on M6: the weight
+# SRAM's pairs stand 2 to 32 um and 52 to 82 um above its floor, the spine
+# 37 to 47 um.
+foreach {grid cells starts} {
+  sram {fakeram7_128x64 fakeram7_256x32} {{2.0 4}}
+  sram_weight {fakeram_256x128} {{2.0 4} {52.0 4}}
+} {
+  define_pdn_grid -macro -cells $cells -name $grid -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
+  foreach start $starts {
+    lassign $start offset count
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.5 -pitch 10.0 -offset $offset \
+      -number_of_straps $count
+  }
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.8 -pitch 2.7 -offset 0.2
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $grid -layers {M7 M8}
+}
 
 pdngen
 move_tiles $tiles [expr {-$away}]
