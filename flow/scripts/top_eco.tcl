@@ -65,8 +65,8 @@ remove_fillers
 # the flow's arguments, with the overflow allowed.
 global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 # Bounded as after global route: the worst path settles within about a
-# hundred passes, and later passes only trade other endpoints' slack.
-repair_timing_helper -max_passes 200
+# hundred iterations, and later ones only trade other endpoints' slack.
+repair_timing_helper -max_iterations 300
 set_placement_padding -global -left 0 -right 0
 top_move_to_rows "top eco"
 detailed_placement

@@ -34,12 +34,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# The repair meets the worst path within about a hundred passes; after that
-# it only trades the total slack of the other endpoints, for an hour at this
-# size (round 7). Two hundred passes bound it, and the routed top's ECO
+# The repair meets the worst path within about a hundred iterations; after
+# that it only trades the total slack of the other endpoints, for over an
+# hour at this size (round 7). Three hundred iterations bound it (-max_passes
+# bounds each endpoint's passes, not the whole), and the routed top's ECO
 # stage repairs again with extracted parasitics.
 estimate_parasitics -global_routing
-repair_timing_helper -max_passes 200
+repair_timing_helper -max_iterations 300
 global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 top_move_to_rows "top global route, after repair_timing"
 detailed_placement
