@@ -41,8 +41,12 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.428
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 6.25 -offset 21.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 6.25 -offset 21.4
+# pdngen wants a pitch of at least twice the width and spacing (7.2 um), so
+# the pairs are four sets of straps at 25 um, each 6.25 um from the last.
+foreach k {0 1 2 3} {
+  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 25.0 -offset [expr {21.4 + 6.25 * $k}]
+  add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 25.0 -offset [expr {21.4 + 6.25 * $k}]
+}
 
 # V6 cuts in an array stand 34 nm apart by default and the deck wants 45, and
 # V8 arrays break the GDS check unless their pitch is 114 nm.
