@@ -31,22 +31,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 follow the top's own rows. M7 straps run north and south
 # over everything and join the tiles' M6 straps. M8 and M9 carry only power:
-# a VDD and a VSS strap every 6.25 um, eight pairs to each bump pitch, so that
-# a pair lies under each bump row and column (the bumps' feed points,
-# signoff/adt_top_bumps.toml). The straps stay at 1.6 um, below the deck's
-# 2 um limit, with 1.05 um between pairs. With one pair every 25 um, round 5
-# read 9.3% of drop with the bumps as sources, and 3.0% on VDD with the
-# pairs every 6.25 um and M7 over the SRAMs (runs/top_route_02.rst).
+# 1.6 um straps, VSS and VDD alternating every 3.125 um, so that each rail
+# has a strap every 6.25 um, eight to each bump pitch, and a VSS and a VDD
+# strap lie under each bump row and column, 1.5 um either side of the bump's
+# centre (the bumps' feed points, signoff/adt_top_bumps.toml). The deck
+# allows at most 2 um of width. pdngen silently leaves out straps of the
+# other net 1.05 um away, and wants a pitch of at least twice the width and
+# spacing, so the spacing is 1.525 um. With one pair every 25 um, round 5
+# read 9.3% of drop with the bumps as sources (runs/top_route_03.rst).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.428
-# pdngen wants a pitch of at least twice the width and spacing (7.2 um), so
-# the pairs are four sets of straps at 25 um, each 6.25 um from the last.
-foreach k {0 1 2 3} {
-  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 25.0 -offset [expr {21.4 + 6.25 * $k}]
-  add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 25.0 -offset [expr {21.4 + 6.25 * $k}]
-}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 21.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 21.4
 
 # V6 cuts in an array stand 34 nm apart by default and the deck wants 45, and
 # V8 arrays break the GDS check unless their pitch is 114 nm.
