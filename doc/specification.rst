@@ -584,6 +584,25 @@ M1 and M2 rails with M5 and M6 straps. The 3% static drop at 1.25 times peak
 power is 2.4% at the workload's power, and it is split 0.4% in the tile and
 2.0% in the top, since the drops add.
 
+From round 8 the top's grid (``flow/scripts/top_pdn.tcl``) has:
+
+- M1 and M2 rails on the top's own rows, and 0.544 um M7 straps, a VSS and
+  a VDD strap every 10.8 um, joined to the rails and to the tiles' M6
+  straps;
+- 1.6 um M8 and M9 straps, VSS and VDD alternating every 3.125 um, so that
+  each rail has a strap every 6.25 um and a VSS and a VDD strap lie 1.5 um
+  either side of each bump row and column;
+- over each SRAM, M5 straps every 2.16 um across its M4 rails, M6 pairs
+  every 10 um (none over the spine, where the crossing past the weight SRAM
+  runs on M6) and M7 straps every 2.7 um joined to the M8 mesh.
+
+The bump array stands midway between the first VSS and VDD straps of M9
+and of M8, with VDD at the south-west bump: 17 VDD and 16 VSS bumps over the
+die. For the IR analysis each bump feeds its rail at three points on every
+strap of that rail under a 16 um pad (the pad size is the project's
+assumption); ``scripts/bump_sources.py`` writes them into
+``signoff/adt_top_bumps.toml``, and CI holds that file to the generator.
+
 Hand-off views
 --------------
 

@@ -37,6 +37,13 @@ TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
 	TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
+# Detailed routing, here and in the ECO, takes most of the top's run time
+# (2 h 20 min at eight threads in round 5), so those two stages run on more
+# threads than the others. The count is pinned, since the router's result
+# follows it, and those stages' hashes count it.
+TOP_ROUTE_CORES ?= 12
+TOP_ROUTE_FLOW = $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES)
+
 # The floorplan's own sizes, from the flow's configuration, for the scripts
 # that run outside the flow. The tile's size comes from its LEF.
 TOP_GEOMETRY = $(foreach name,SPINE_HEIGHT CHANNEL_WIDTH DIE_MARGIN,\
@@ -55,6 +62,8 @@ TOP_FENCES := $(shell sed -n '/^export TOP_FENCES/,/[^\\]$$/p' flow/top/config.m
 TOP_STAMPS := $(TOP_WORK)/stamps
 top_stage = scripts/stage.py --stamp $(TOP_STAMPS)/$(1).sha --words "$(TOP_DONT_USE)" $(TOP_CORES) \
 	--inputs $(2) --outputs $(addprefix $(TOP_RESULTS)/,$(3)) --
+top_route_stage = scripts/stage.py --stamp $(TOP_STAMPS)/$(1).sha --words "$(TOP_DONT_USE)" $(TOP_CORES) \
+	$(TOP_ROUTE_CORES) --inputs $(2) --outputs $(addprefix $(TOP_RESULTS)/,$(3)) --
 
 top-synth: $(TOP_TECH_LEF) $(TOP_TILE_VIEWS)/adt_tile.lef
 	$(call top_stage,synth,rtl/common/*.sv rtl/top/*.sv flow/top/config.mk constraints/adt_top.sdc \
@@ -111,17 +120,17 @@ top-grt: top-cts
 # since the flow's ends with a placement check that the tiles' bounding boxes
 # fail.
 top-route: top-grt
-	$(call top_stage,route,$(TOP_STAMPS)/grt.sha flow/scripts/top_drt_layers.tcl flow/scripts/top_fill.tcl \
+	$(call top_route_stage,route,$(TOP_STAMPS)/grt.sha flow/scripts/top_drt_layers.tcl flow/scripts/top_fill.tcl \
 		flow/scripts/top_place_check.tcl,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc) \
-		bash -c '$(TOP_FLOW) do-5_2_route && \
+		bash -c '$(TOP_ROUTE_FLOW) do-5_2_route && \
 			$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell && \
 			test -s $(TOP_RESULTS)/5_3_fillcell.odb && $(TOP_FLOW) do-5_route do-5_route.sdc'
 
 # The timing ECO on the routed top (flow/scripts/top_eco.tcl) writes the
 # database that the flow's final report and GDS start from.
 top-eco: top-route
-	$(call top_stage,eco,$(TOP_STAMPS)/route.sha flow/scripts/top_eco.tcl,6_1_fill.odb 6_1_fill.sdc) \
-		bash -c '$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	$(call top_route_stage,eco,$(TOP_STAMPS)/route.sha flow/scripts/top_eco.tcl,6_1_fill.odb 6_1_fill.sdc) \
+		bash -c '$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 			test -s $(TOP_RESULTS)/6_1_fill.odb'
 
 top-final: top-eco
