@@ -280,7 +280,10 @@ nearest centroid, given its anomaly bit and sequence number, and written into
 the release queue together with its release time.
 
 P0 stamps each event with a 10-bit free-running cycle count when its last
-beat is accepted. The release time is that stamp plus L, modulo 1024. A result
+beat is accepted, and writes the stamp and sequence number into the batch
+table in P3 from registers, one cycle after the event's transfer starts (at
+frame cycle 205 at the latest, before the frame end at cycle 211 rotates the
+table). The release time is that stamp plus L, modulo 1024. A result
 leaves on ``res_valid`` exactly L cycles after the clock edge that accepted
 the event's last beat. Events end at least eight cycles apart and keep their
 order through the engine, so releases never meet and the queue is a FIFO.
@@ -340,7 +343,10 @@ The biases and thresholds are not kept in the register file but beside the
 logic that reads them, in two banks. The register file decides whether a
 write is allowed and sends each bank an entry index, the write data and a
 write strobe, and the bank returns the entry at that index for a register
-read. The bias bank (``adt_bias_bank``) is placed in P0 and gives the
+read from a register of its own, one cycle later, so that a read of either
+bank ends one cycle after the other register reads (the read from P2 to P0
+and back missed setup by 239 ps in one cycle at round 7's global route).
+The bias bank (``adt_bias_bank``) is placed in P0 and gives the
 sequencer the eight biases of a header for its 3-bit group number. It stood
 in P1 beside stage A at first, where its 48-entry read multiplexers, beside
 the weight SRAM, overflowed global routing, and P0 has the most free room.
@@ -631,3 +637,14 @@ the centroid stage A stands beside its SRAM. At that commit the bench passes
 every run, and coverage is 100% of lines and 100% of branches. From here on
 an RTL change needs a reason from a report, a review or a failing test, and
 the commit and run record that make it name that reason.
+
+Changes after the freeze, each with its reason:
+
+- The bias and threshold banks register their read data, and the register
+  file ends a read of either one cycle later; the batch-table write leaves
+  the event input from registers and lands one cycle after its transfer
+  starts, and the input counts as busy until it has. Reason: round 7's
+  global-route timing report (``5_1_grt_paths_after_repair.rpt``,
+  ``runs/top_route_03.rst``), whose worst paths were the bias read from P2
+  to P0 and back (-239.0 ps) and the slot logic's write enable from P0 to
+  the batch table's clock gates in P3 (-230.3 ps), each in one cycle.

@@ -66,3 +66,128 @@ form for round 8's grid) and stopped, correctly, on the straps that the
 third trial had not laid::
 
     error drop/VDD: power.sources: ['M9', 120.046, 17.28] lies on no wire of VDD
+
+Round 7's global route, run again
+---------------------------------
+
+Round 7's first repair after global route (``runs/top_route_02.rst``) ran
+past 1,200 iterations without improving the worst slack and was stopped. The
+step now bounds it, and writes the ten worst paths before and after the
+repair (``5_1_grt_paths_*.rpt``). A first bound, ``-max_passes 200``, did
+not stop it (the repair went past iteration 500): it bounds the passes on
+each endpoint. The bound is ``-max_iterations 300`` (commit 3dac6d0), and
+the stage ran again from round 7's clock tree, from a worktree of the
+commit with round 7's power grid (commit 4be95dc with 3dac6d0 applied), so
+that the earlier stages stayed current::
+
+    Total          4712416        960515           20.38%             9 /  1 / 381
+    worst slack max -622.61
+    worst slack min -63.71
+    [INFO RSZ-0038] Inserted 879 buffers in 427 nets.
+    Total          4712416        978319           20.76%            10 /  1 / 468
+    [INFO RSZ-0094] Found 411 endpoints with setup violations.
+    [INFO RSZ-0045] Inserted 88 buffers, 1 to split loads.
+    [INFO RSZ-0051] Resized 834 instances: 116 up, 0 up match, 0 down, 718 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 52 hold buffers.
+    Total          4712416        985554           20.91%            13 /  1 / 777
+    worst slack max -238.97
+    worst slack min -14.43
+
+The repair took setup from -622.6 ps to -239.0 ps and hold from -63.7 ps to
+-14.4 ps, and the overflow grew from 381 to 777 (M6 480, M2 151, M4 136).
+With that overflow and that slack round 7 was not taken on to detailed
+routing.
+
+The worst path before the repair started at a column's collection flop
+(``g_column[3].u_column/chain_out[24]``), whose ``SDFHx1`` drove 68 fF
+(887 ps of slew), and ``repair_design`` mended it. After the repair the
+worst path is a register read across half the die, in one cycle::
+
+    u_control/u_regfile/address_q[3]$_DFF_P_/CLK (P2)      621.1
+    u_bias_bank/wire485/Y (P0)                              983.7   +234.5
+    u_bias_bank/_5833_/Y (read multiplexer in P0)          1263.7
+    u_control/u_regfile/_812_/Y (back in P2)               1605.7   +235.5
+    u_control/u_regfile/core_rdata[0]$_SDFF_PP0_/D         1732.2
+    slack                                                  -239.0
+
+The register file captures the address, the next cycle carries the request
+out, and ``finish`` clocks ``rdata_q`` at its end (``adt_regfile.sv``,
+ACCESS and ACKNOWLEDGE), so the bias bank's read, from the register file in
+P2 to the bias entries in P0 and back, has one period; its two crossings of
+the spine take 470 ps of wire. This is not a multicycle path in the RTL as
+it stands: the fix is in the RTL (a registered read in P0 and one more
+cycle before ``finish`` for bias reads), which the frozen RTL allows with
+this report as its reason. It is not made yet.
+
+Checks on round 7's global-routed database
+------------------------------------------
+
+Four checks that need no wires were run on a copy of round 7's
+``5_1_grt.odb`` with the final step's net renaming applied
+(``build/top7grt``; ``signoff run --only ...``, configuration of commit
+88ae04e):
+
+- placement: the taps now pass (round 5: 414 cells up to 30.078 um from a
+  tap); the L-shaped tiles' padding fails as before (a 'tool:' row).
+
+Where the spine overflows
+-------------------------
+
+``flow/scripts/top_picture.py`` now takes a global-route congestion report
+and draws its overflowed cells over the placed top: red where the layer has
+capacity, magenta where it has none. Round 7's first global route (the
+report of its congestion iterations, ``congestion.rpt``, 595 cells):
+
+.. image:: img/top_route_03_r7_congestion.png
+
+Almost all overflow is horizontal and in the spine (``scripts/congestion_summary.py``):
+393 in cells with capacity and 286 in cells without. The heaviest place is
+the spine under column 1's broadcast pins, x = 220 to 270 um, just west of
+P2, where the router also ran horizontal guides over tile 1 and tile 5 at
+zero capacity (the magenta bars); the other columns show the same pattern
+at their pin fields, more lightly.
+
+Two readings of that place, from ``5_1_grt.odb`` and ``route.guide``:
+
+- Nets that cross the spine band at a given x (guides on M2, M4 or M6
+  spanning it): 395 at x = 192 um (P1's east edge), 418 at 215, 399 to 431
+  from 235 to 262, 315 at 269 (the channel), 418 at 380 and 404 at 400 um.
+  That is within the plan's 440 tracks after the adjustment at every x, so
+  the spine as a whole is not over its budget.
+- Cells in the spine: 839 cells (187 um2, 37% of the band) at x = 220 to
+  270 um, 613 of them ``g_column[1]``; 166 cells (7%) at 160 to 210 and 279
+  (10%) at 300 to 350. Column 1's logic stands under its pins as planned
+  (stage B at 236 to 266 um, the event pipeline at 221 to 230 um, the
+  result chain at 210 to 220 um), and the other columns' alike (column 2:
+  346 to 401 um).
+
+So the overflow is local: each column's pin field holds its stage B and
+event flops, their scan and clock nets and the vertical stubs to both
+tiles, and the through traffic of the spine passes over the same cells; at
+column 1 the traffic to and from P2 adds to it. Of the 777 after the
+repair, 480 is on M6, 151 on M2 and 136 on M4.
+
+The nets with horizontal guides in column 1's pin field (x = 235 to 266 um
+across the spine band, 31 x 10 um), each by where its pins lie (a tile pin
+counted where it stands, a cell at its centre):
+
+======================================  =====  ====================================
+nets                                    count  guide length in the field, M2/M4/M6
+======================================  =====  ====================================
+a pin in the field and others beyond     511   5,274 / 5,694 / 3,669 um
+all pins in the field, no tile pin       235   1,411 / 408 / 201 um
+stage B to the tiles' pins (all local)   212   266 / 289 / 37 um
+no pin in the field                       41   553 / 716 / 485 um
+======================================  =====  ====================================
+
+The first group is most of the demand: 284 of its nets are the repair's
+and buffering's unnamed nets (``netN``), 57 are ``centroid_a``, 106 are
+column 1's own logic with loads beyond the field, 24 are the weight SRAM's
+(``u_control/u_weight``) and 16 the register window's address and
+data; 8 clock nets come on top of the table. The field's tracks are about 640 on M2, M4 and M6 together before the
+router's 15% adjustment and the rails; the horizontal guides in it add up to
+about 19,300 um, 620 tracks' worth over its 31 um. The stage B stubs to the
+tiles take little. Which of the unnamed nets are the broadcast's buffered
+segments was not traced here; that, and keeping the column logic whose
+loads lie beyond the field out of it, are the next round's work.

@@ -1,4 +1,5 @@
 import argparse
+import re
 import struct
 import sys
 import zlib
@@ -18,6 +19,8 @@ SRAM = (240, 170, 90)
 CELL = (120, 120, 120)
 FIXED_CELL = (180, 30, 30)
 PIN = (20, 150, 60)
+OVERFLOW = (220, 20, 20)
+OVERFLOW_NO_CAPACITY = (200, 0, 200)
 
 
 class Canvas:
@@ -55,6 +58,8 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=600)
+    parser.add_argument("--congestion", help="a global-route congestion report: its overflowed cells are drawn "
+                        "red, or magenta where the layer has no capacity")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -109,6 +114,22 @@ def main():
             box = pin.getBBox()
             x, y = px((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
             canvas.fill(x - 1, y - 1, x + 1, y + 1, PIN)
+
+    # CONGESTION
+    if args.congestion:
+        entries = open(args.congestion).read().split("violation type: ")[1:]
+        if not entries:
+            sys.exit(f"top picture: no overflow entries in {args.congestion}")
+        dbu = block.getDbUnitsPerMicron()
+        for entry in entries:
+            usage = re.search(r"capacity:(\d+) usage:(\d+) overflow:(\d+)", entry)
+            box = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", entry)
+            if not usage or not box:
+                sys.exit(f"top picture: cannot read entry: {entry[:200]}")
+            x0, y0, x1, y1 = (float(v) * dbu for v in box.groups())
+            colour = OVERFLOW_NO_CAPACITY if usage.group(1) == "0" else OVERFLOW
+            fill_box(x0, y0, x1, y1, colour)
+        print(f"top picture: {len(entries)} overflowed cells from {args.congestion}")
 
     canvas.frame(0, 0, canvas.width - 1, canvas.height - 1, OUTLINE)
     canvas.write_png(args.png)

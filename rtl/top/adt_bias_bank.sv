@@ -41,7 +41,11 @@ module adt_bias_bank (
   end
 
   // REGISTER READ
-  assign read_data = entry[index];
+  // The register file stands in P2, across the die, so the read is
+  // registered here and the register file waits a cycle for it.
+  always_ff @(posedge clk) begin
+    read_data <= entry[index];
+  end
 
   // HEADER
   // Group g holds biases 8g to 8g+7, lane l in bits 16l+15:16l.

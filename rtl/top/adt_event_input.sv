@@ -133,14 +133,28 @@ module adt_event_input
     end
   end
 
-  // A beat may still arrive while ev_ready is high, so that counts as busy.
-  assign idle = beat_count == 3'd0 & ~event_full & ~ready_reg;
+  // A beat may still arrive while ev_ready is high, so that counts as busy,
+  // as does a batch-table write on its way.
+  assign idle = beat_count == 3'd0 & ~event_full & ~ready_reg & ~table_write;
 
   // BATCH TABLE WRITE
-  assign table_write    = start;
-  assign table_slot     = slots_used[2:0];
-  assign table_stamp    = pending_stamp;
-  assign table_sequence = pending_sequence;
+  // The table stands in P3, across the die, so the write leaves from
+  // registers here and lands one cycle after its transfer starts: at frame
+  // cycle LAST_START + 1 at the latest, before the frame end that rotates
+  // the table.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_write <= 1'b0;
+    end else begin
+      table_write <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_slot     <= slots_used[2:0];
+    table_stamp    <= pending_stamp;
+    table_sequence <= pending_sequence;
+  end
 
   // TRANSFER
   // Beat b leaves the buffer before beat b of the next event can be written.

@@ -53,6 +53,8 @@ module adt_regfile (
   logic        capture;
   logic        busy_q;
   logic        execute_q;
+  logic        far_read;
+  logic        far_read_q;
   logic        we_q;
   logic [15:0] address_q;
   logic [31:0] wdata_q;
@@ -139,21 +141,26 @@ module adt_regfile (
   // ACCESS
   // A request is carried out in the cycle after its capture, or waits there
   // for its SRAM window. The spy window is read-only, so a write to it ends at
-  // once.
+  // once. The bias and threshold banks stand in P0 and P3 and register their
+  // read data, so a read of either ends one cycle later.
   assign config_refused = we_q && config_hit && (run_q || !engine_drained);
   assign window_access  = weight_hit || centroid_hit || (spy_hit && !we_q);
   assign window_done    = weight_window_done || centroid_window_done || spy_window_done;
   assign register_write = rst_n && execute_q && we_q && !window_access;
   assign config_write   = register_write && !config_refused;
+  assign far_read       = !we_q && (bias_hit || threshold_hit);
   assign finish         = rst_n && busy_q
-                          && ((execute_q && (!window_access || config_refused)) || window_done);
+                          && ((execute_q && (!window_access || config_refused) && !far_read)
+                              || far_read_q || window_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !request_seen) begin
-      busy_q    <= 1'b0;
-      execute_q <= 1'b0;
+      busy_q     <= 1'b0;
+      execute_q  <= 1'b0;
+      far_read_q <= 1'b0;
     end else begin
-      execute_q <= capture;
+      execute_q  <= capture;
+      far_read_q <= execute_q && far_read;
       if (capture) begin
         busy_q <= 1'b1;
       end else if (finish) begin

@@ -42,7 +42,10 @@ module adt_threshold_bank
   end
 
   // REGISTER READ
-  assign read_data = entry[index];
+  // Registered here, as the bias bank's: the register file waits a cycle.
+  always_ff @(posedge clk) begin
+    read_data <= entry[index];
+  end
 
   // LOOKUP
   // The 64:1 select is split over two cycles, the row of eight first and
