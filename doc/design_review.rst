@@ -33,7 +33,11 @@ the last column.
        cuts carry 219, 388, 370 and 335 nets on M2, M4 and M6, against 622
        tracks and a budget of 528. Global route still leaves 312 to 420 of
        overflow between the cuts, and round 5's detailed route 1,270
-       violations along the spine and in P1 (open).
+       violations along the spine and in P1 (open). Round 7's global route
+       (``runs/top_route_03.rst``) puts the overflow at each column's pin
+       field, worst at column 1's beside P2: about 620 tracks' worth of
+       horizontal guides over its 31 um against about 640 tracks, most of
+       it nets with a load in the field and others beyond (open).
    * - R2
      - Per-column chains cannot balance: P3 holds the 1,280 threshold flops
        and P0 none, about 15% apart against a 1% limit.
@@ -110,7 +114,12 @@ the last column.
        straps, and an M7 to M9 mesh sized from the bump pitch.
      - ``signoff`` ir: tile 0.27% against 0.4% (``runs/tile_route_01.rst``);
        round 5's top 7.85% on VDD at the centroid SRAM, against 2%, with the
-       top's M9 pin shapes as sources (open, ``runs/top_route_02.rst``).
+       top's M9 pin shapes as sources (``runs/top_route_02.rst``), and
+       9.32% (VDD) and 6.61% (VSS) with the bumps as sources
+       (``scripts/bump_sources.py``, ``signoff/adt_top_bumps.toml``). Trials
+       on round 5's database with more straps over the SRAMs and a denser
+       M8 and M9 mesh read 1.82% on VDD; round 8's grid carries them
+       (``runs/top_route_03.rst``), not yet measured on a routed top (open).
    * - R12
      - Sizing the tile from the plain flops reads 62% after the scan swap,
        and a notch of 0.6 of the height leaves the pocket too short for the
@@ -220,3 +229,16 @@ the last column.
        ``clk`` at the top's registers (``flow/scripts/top_post_cts.tcl``).
      - ``signoff`` slack in shift mode (open until a round with the fix is
        routed).
+   * - S10
+     - Two paths cross most of the die in one cycle: a register read of
+       the bias bank, from the register file in P2 to P0 and back, and the
+       slot logic's batch-table write, from P0 to the table's clock gates in
+       P3. Round 7's global route missed setup on them by 239 ps and 230 ps.
+     - high
+     - The banks register their read data and the register file ends those
+       reads a cycle later; the write leaves P0 from registers and lands a
+       cycle after its transfer starts, before the frame end, with the input
+       busy until it lands (RTL after the freeze, commit cf66208).
+     - Bench ``registers`` reads back every bias and threshold, and every
+       bench run checks each result's release time; ``signoff`` slack on
+       round 9 (global route only so far, ``runs/top_route_03.rst``).
