@@ -130,6 +130,16 @@ Four checks that need no wires were run on a copy of round 7's
 
 - placement: the taps now pass (round 5: 414 cells up to 30.078 um from a
   tap); the L-shaped tiles' padding fails as before (a 'tool:' row).
+- gatesim: every run passes on the final netlist, the BIST run too, which
+  failed on round 5's after the bench's functional ``scan_en`` pulse
+  (design review S7). ``signoff`` then asked for the pending row of that
+  miss to go, as for the taps' row; both rows are removed.
+- structure: pass, 67 listed latches (the lockup latches).
+- crossings: pass, 12 items.
+
+These checks read the netlist and placement of the global-routed database;
+no final database of round 7 exists, and none has been checked. The
+bench's 'final netlist' here is round 7's netlist after global route.
 
 Where the spine overflows
 -------------------------

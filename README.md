@@ -16,23 +16,27 @@ routed and signed off: `signoff run` in full gave `SIGNOFF PASS adt_tile`
 on the layout built at commit 296929d, run again on the configuration of
 commit 5d98df5 with the same figures (`runs/tile_route_01.rst`). The top
 (`adt_top`) has been taken once from synthesis to GDS (round 5) and judged
-by `signoff run` in full: `SIGNOFF FAIL adt_top`, with 15 checks passing
+by `signoff run` in full: `SIGNOFF FAIL adt_top`, with 16 checks passing
 and the misses listed in `signoff/pending` (`runs/top_route_02.rst`). Its
 detailed route left 1,270 violations along the crowded spine, and its
-timing misses by 937 ps at SS. Round 7, with the causes found in round 5's
-paths and sign-off run mended, has reached its global route
-(`runs/top_route_02.rst`). The
-RTL is frozen at commit 5d98df5.
+timing misses by 937 ps at SS. Rounds 7 to 9 have not been routed: each
+stops at global route, where the spine still overflows at the columns' pin
+fields (`runs/top_route_03.rst`). Round 8 carries a denser power grid for
+the IR drop with the bumps as sources, and round 9 adds RTL changes made
+after the freeze for the two cross-die paths that bound round 7's timing
+(commit cf66208, with bench, coverage and mutants passing). The RTL was
+frozen at commit 5d98df5 and has changed since only as the specification's
+RTL freeze section lists, each change with its reason.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| frame, cycles per batch of eight | at most 212 | 212 | signoff bench, `workload` run, commit 5d98df5 |
-| latency, identical for every event | at most 560 | 539 | signoff bench, every run, commit 5d98df5 |
-| BIST through the TAP | at most 30,000 cycles | 6,611 | signoff bench, `bist` run, commit 5d98df5 |
-| line and branch coverage | 90% | 100%, 100% | signoff coverage at the top, commit 5d98df5 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top) | signoff mutants at the top, commit 5d98df5 |
+| frame, cycles per batch of eight | at most 212 | 212 | signoff bench, `workload` run, commits 5d98df5 and cf66208 |
+| latency, identical for every event | at most 560 | 539 | signoff bench, every run, commits 5d98df5 and cf66208 |
+| BIST through the TAP | at most 30,000 cycles | 6,611 | signoff bench, `bist` run, commits 5d98df5 and cf66208 |
+| line and branch coverage | 90% | 100%, 100% | signoff coverage at the top, commits 5d98df5 and cf66208 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top) | signoff mutants at the top, commits 5d98df5 and cf66208 |
 | tile setup and hold, every mode | 0 ps or better | SS setup +0.9 ps, FF hold +7.5 ps | `runs/tile_route_01.rst` |
 | tile IR drop | 0.4% | 0.27% (VSS), 0.24% (VDD) | `runs/tile_route_01.rst` |
 | tile DRC, LVS | no class beyond a stock block's, clean | pass, pass | `runs/tile_route_01.rst` |
@@ -44,11 +48,11 @@ RTL is frozen at commit 5d98df5.
 | top cells of its own | 23,000 planned (limit 39,000) | 22,886 synthesized | `runs/top_route_01.rst` |
 | top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches; shift simulation passes on round 5's routed netlist | `runs/top_route_02.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
-| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 6 after the clock tree, placement parasitics: -5.7 ps, +9.2 ps | `runs/top_route_02.rst` |
-| top routing | no violation | round 5: global route 312 overflow, detailed route 1,270 violations after eight iterations, 83 shorts in LVS; round 6 global route 420 overflow (open) | `runs/top_route_02.rst` |
-| top IR drop | 2.0% | round 5: 7.85% (VDD), 4.79% (VSS), worst at the SRAMs (open) | `runs/top_route_02.rst` |
+| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 7 after the repair at global route, its parasitics: -239.0 ps, -14.4 ps | `runs/top_route_02.rst`, `runs/top_route_03.rst` |
+| top routing | no violation | round 5: global route 312 overflow, detailed route 1,270 violations after eight iterations, 83 shorts in LVS; round 7 global route 381 overflow, 777 after its repair (open) | `runs/top_route_02.rst`, `runs/top_route_03.rst` |
+| top IR drop | 2.0% | round 5, the bumps as sources: 9.32% (VDD), 6.61% (VSS), worst at the SRAMs; round 8's grid not yet measured on a routed top (open) | `runs/top_route_03.rst` |
 | top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528 | `scripts/check_spine_cuts.py` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, 15 checks pass (round 5) | `runs/tile_route_01.rst`, `runs/top_route_02.rst` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, 16 checks pass (round 5) | `runs/tile_route_01.rst`, `runs/top_route_02.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
 views and abstract models, so the top's timing is an estimate.
@@ -58,36 +62,39 @@ views and abstract models, so the top's timing is an estimate.
 Every miss of the top's sign-off run is a row of `signoff/pending`, with
 its figure. In short:
 
-- Routing along the spine. The spine carries every east-west net of the
-  top; the cuts at the pockets are within their budget (62% of the tracks
-  at most), but global route leaves 312 to 420 of overflow between them,
-  and round 5's detailed route ended with 1,270 violations, which give the
-  DRC markers (mostly M4 in P1 and along the spine) and 83 shorts in LVS.
-- Timing at the top: -937 ps setup in round 5, where the legalization had
-  moved the repeaters of long nets into far pockets and global route laid
-  long nets on M2. Round 6 keeps repeaters in place, routes the critical
-  nets resistance-aware and repairs after global route; its global route
-  reached -453 ps before that repair. Clock nets of the spine are still
-  routed round the congestion, which costs hold.
+- Routing along the spine. The cuts at the pockets are within their budget,
+  but global route overflows at each column's pin field in the spine, worst
+  at column 1's beside P2 (round 7: 381, and 777 after its repair; about 620
+  tracks' worth of horizontal guides over 31 um against about 640 tracks).
+  Round 5's detailed route ended with 1,270 violations there, which gave
+  the DRC markers and 83 shorts in LVS. No later round has been routed in
+  detail, since none has reached global route without overflow.
+- Timing at the top: round 7 reached -239.0 ps setup after the repair at
+  global route, on two paths that crossed most of the die in one cycle (a
+  bias read from P2 to P0 and back; the batch-table write from P0 to P3).
+  The RTL now registers both (commit cf66208, round 9), which has not yet
+  been routed.
 - The stage B flops stand up to 295 ps from the mean clock arrival of the
-  registers on the top's ports, against 47 ps.
-- IR drop of 7.85% at the SRAMs against 2%, with the top's M9 pin shapes as
-  sources; the bumps are not yet given to `signoff` as sources.
-- Round 7 carries the fixes for the taps in the notch rows, the scan select
-  (the BIST run of the bench failed on the final netlist after a functional
-  `scan_en` pulse), the shift-mode hold from the register port, and the
-  GDS merge. It reached global route (381 overflow) and the repair after it
-  (-622.6 ps before, -171.0 ps so far), and is not routed yet. The timing
-  ECO stage on the routed database is written and has not run.
+  registers on the top's ports, against 47 ps (round 5).
+- IR drop: with the bumps as sources round 5 reads 9.32% (VDD) and 6.61%
+  (VSS) against 2%. Round 8's grid (a denser M8 and M9 mesh, M6 and M7
+  straps over the SRAMs) read 1.82% on VDD in a partial trial on round 5's
+  database and has not been measured on a routed top.
+- Round 7's fixes for the taps in the notch rows and for the scan select
+  pass where they can be checked before routing (taps, structure and
+  crossings on round 7's global-routed database; `runs/top_route_03.rst`);
+  the ECO stage on a routed database has still not run.
 - `signoff` cannot serve the L-shaped tile in two checks (placement padding,
   macro overlap; `scripts/check_l_overlap.py` stands in) and cannot take the
   tiles' scan inputs under `[[inserted]]` (equiv and rtl; the scan shift
-  simulation stands in). These rows start with 'tool:'.
+  simulation stands in). These rows start with 'tool:'; each was tried again
+  with signoff 1.6d and failed the same way.
 - One mutant survives at the top (`adt_batch_table.sv`, `collect_valid[3]`
   inverted). We read the code and did not simulate this: the inverted
   output also feeds the register's hold path, so the stored bit alternates
   every cycle, and the collection reads it at a fixed even distance from the
   frame end, where it comes out right. No bench run has caught it.
+- `make signoff` from a clean checkout has not been run end to end.
 
 ## Own checks
 
@@ -99,7 +106,8 @@ period, a wrong SPEF, a 5% limit, a cell moved into an L).
 |---|---|---|
 | scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass, 498 and 499, spread 0.20%; top: pass on round 5's routed netlist, 1,185 to 1,187, spread 0.17% |
 | no control output unknown after reset | `scripts/four_state.py` (Icarus) | tile: pass; top: pass on round 5's routed netlist with the routed tile |
-| flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | fail on round 5, as the top's own timing: setup -937.3 ps, hold -294.7 ps (func, SS); in shift mode the script leaves `scan_en` without an input delay, a fault of the script not yet mended |
+| flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | fail on round 5, as the top's own timing: setup -937.3 ps, hold -294.7 ps (func, SS); shift at SS: hold -488.4 ps, `check_setup` clean since `scan_en` takes the scan inputs' budget once its case is lifted |
+| bump feed points equal their generator's output | `scripts/bump_sources.py --check` | pass (CI) |
 | SLVT share a level | `scripts/check_slvt.py` | pass: tile 13.9%, top 22.1% of its own cells (round 5, routed) |
 | tile utilization, keep-outs, pins, layers, chains, supplies | `scripts/check_floorplan.tcl` | pass (CI) |
 | top fences, channels, pockets, SRAM orientation, pins | `scripts/check_top_floorplan.py` | pass on the placed top, channels 5.346 um |
@@ -130,7 +138,7 @@ equal the generator's output, then `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at the top, the tile's flow through placement with the
 floorplan and scan check (`scripts/check_floorplan.tcl`), and
 `signoff run --early` on the placed tile and on the top's synthesized
-netlist. It took 16 minutes on this machine, shared with other runs (commit 28ab47a).
+netlist. It took 22 minutes on this machine, shared with three flow runs (commit 88ae04e).
 
 Other targets:
 
@@ -144,7 +152,11 @@ Other targets:
 | `make coverage` | line and branch coverage of the bench |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage
-runs again only when its inputs change.
+runs again only when its inputs change. The stages name inputs outside the
+repository (the tile's views and GDS, the previous stage's hash) by absolute
+path, so a checkout in another folder runs every stage again; pass
+`TOP_TILE_VIEWS` and `TOP_TILE_GDS` with the first checkout's paths to keep
+them current.
 
 ## Layout of the repository
 
