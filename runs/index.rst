@@ -124,3 +124,23 @@ Each run's record is beside this file.
      - not run
      - not read
 
+   * - top_route_03 (round 7)
+     - 4be95dc with 3dac6d0
+     - adt_top
+     - global route with its repair, bounded
+     - -622.6 before the repair, -239.0 after
+     - not read
+     - -63.7 before, -14.4 after (worst of the two loaded corners, global-route parasitics)
+     - 381, 777 after the repair
+     - not run
+     - not read
+   * - top_route_03 (round 8)
+     - ebe9b79
+     - adt_top
+     - global route with its repair
+     - -6.9 after the tree; -662.9 before the repair, -419.7 after
+     - not read
+     - +8.9 after the tree; +9.2 after the repair (worst of the two loaded corners)
+     - 441, 597 after the repair
+     - not run
+     - not read

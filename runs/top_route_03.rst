@@ -201,3 +201,41 @@ about 19,300 um, 620 tracks' worth over its 31 um. The stage B stubs to the
 tiles take little. Which of the unnamed nets are the broadcast's buffered
 segments was not traced here; that, and keeping the column logic whose
 loads lie beyond the field out of it, are the next round's work.
+
+Round 8: round 7 with a new power grid
+--------------------------------------
+
+Round 8 (``build/top8``, commit ebe9b79) starts from round 7's synthesis
+(its stage copied, the same hash) with the grid of ``flow/scripts/top_pdn.tcl`` that the IR trials called for.
+Its first form, four sets of M8 and M9 straps at 25 um each 6.25 um from
+the last, stopped on ``PDN-0175`` (a pitch under twice the width and
+spacing) when written as one pattern; as four patterns ``pdngen`` laid the
+VDD straps of two of the three added sets and none of their VSS straps,
+without a warning, where the other net's strap stood 1.05 um away. Reading the straps back
+(``openroad`` on ``2_floorplan.odb``) found it. The grid that stands has
+1.6 um straps of VSS and VDD alternating every 3.125 um on M8 and M9 (83
+VSS and 82 VDD straps on M9, read back), and over the SRAMs M6 pairs every
+10 um (none over the spine) and M7 straps every 2.7 um. The bump feed
+points follow it: each bump feeds every strap of its rail under the pad,
+two for most bumps.
+
+=====================================  =================  =================
+stage                                  round 7            round 8
+=====================================  =================  =================
+after the tree, setup / hold           -7.7 / +8.6 ps     -6.9 / +8.9 ps
+hold buffers after the tree            4,253              3,172
+global route overflow                  381                441
+before the repair, setup / hold        -622.6 / -63.7 ps  -662.9 / +1.4 ps
+after repair_design, overflow          468                588
+after the repair, setup / hold         -239.0 / -14.4 ps  -419.7 / +9.2 ps
+after the repair, overflow             777                597
+overflow on M6 / M2 / M4               480 / 151 / 136    342 / 155 / 89
+=====================================  =================  =================
+
+.. image:: img/top_route_03_r8_congestion.png
+
+Round 8's congestion lies where round 7's did, with less at column 1's
+pin field and more at the weight SRAM's ends in P1, where its new M6 and M7
+straps take tracks. Its worst paths after the repair are all the bias read
+(``core_rdata[1]``, -419.7 ps), which the RTL change of round 9 registers.
+Round 8 was not routed in detail.
