@@ -9,6 +9,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] top_place_check.tcl]
 source $::env(PRE_DETAIL_ROUTE_TCL)
+# A SPEF names a net's inner nodes NET:N, which the reader takes for pin N
+# of an instance when a cell has the net's name (STA-1652 on the clock
+# tree's nets), so nets are renamed apart from cells before any extraction,
+# as the final step does.
+source [file join [file dirname [info script]] top_final_names.tcl]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
