@@ -1,4 +1,9 @@
 # TIMING ECO ON THE ROUTED TOP
+# Run so far only on a copy of round 5's routed database
+# (runs/top_route_03.rst): the renaming and the extraction ran and gave
+# sign-off's slack; the repair stopped there on RSZ-0074, since round 5's
+# guides, from before this step existed, no longer matched its database.
+# The steps after the repair have not run on any database.
 # The last setup and hold misses are repaired on the routed database with
 # parasitics extracted from its wires, one corner each, and only the nets
 # that the repair touched are routed again. The result takes the place of
@@ -8,7 +13,10 @@ utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] top_place_check.tcl]
-source $::env(PRE_DETAIL_ROUTE_TCL)
+# The global-route stage's guides, read back before any net is renamed
+# (see the repair below).
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+read_guides $::env(RESULTS_DIR)/route.guide
 # A SPEF names a net's inner nodes NET:N, which the reader takes for pin N
 # of an instance when a cell has the net's name (STA-1652 on the clock
 # tree's nets), so nets are renamed apart from cells before any extraction,
@@ -66,11 +74,19 @@ eco_report "before the repair, with extracted parasitics"
 
 lassign [eco_snapshot] cells_before nets_before
 remove_fillers
-# Every call of global_route sets the router's options afresh, so each names
-# the flow's arguments, with the overflow allowed.
+# With parasitics from the routed wires, the repair builds the trees of the
+# nets that it changes from global routes, and a routed database keeps none:
+# on round 5's database it stopped on RSZ-0074 (a net found routed to one
+# of its five pins) or crashed (makeBufferedNetGroute, and the router's
+# callback on a resized cell). The global-route stage's guides are read
+# back at the start, with that stage's layers (M8 as a top layer without
+# capacity, so that M7 stays open over the tiles), and the router then
+# follows the repair incrementally. Every call of global_route sets the router's
+# options afresh, so each names the flow's arguments, with the overflow
+# allowed. The repair is bounded as after global route: the worst path
+# settles within about a hundred iterations, and later ones only trade
+# other endpoints' slack.
 global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
-# Bounded as after global route: the worst path settles within about a
-# hundred iterations, and later ones only trade other endpoints' slack.
 repair_timing_helper -max_iterations 300
 set_placement_padding -global -left 0 -right 0
 top_move_to_rows "top eco"
@@ -113,6 +129,7 @@ foreach name [dict keys $cells_after] {
 utl::info FLW 1145 "top eco: $added cells added, $touched nets to route again"
 
 global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+source $::env(PRE_DETAIL_ROUTE_TCL)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 

@@ -130,6 +130,7 @@ top-route: top-grt
 # database that the flow's final report and GDS start from.
 top-eco: top-route
 	$(call top_route_stage,eco,$(TOP_STAMPS)/route.sha flow/scripts/top_eco.tcl flow/scripts/top_final_names.tcl \
+		flow/scripts/top_grt_layers.tcl flow/scripts/top_drt_layers.tcl \
 		flow/scripts/top_place_check.tcl,6_1_fill.odb 6_1_fill.sdc) \
 		bash -c '$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 			test -s $(TOP_RESULTS)/6_1_fill.odb'
