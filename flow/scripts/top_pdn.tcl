@@ -55,26 +55,30 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 
 # SRAMS
-# M5 straps cross the SRAMs' M4 rails, M6 pairs every 10 um carry them to M7,
-# and M7 straps every 2.7 um over each SRAM carry them to the M8 mesh. With a
-# single M6 pair and the top's M7 straps alone, each SRAM's current ran along
-# 0.12 um M5 straps to one M6 pair and up one M7 strap (round 5: 9.3% on VDD
-# at the centroid SRAM, 6.6% on VSS at the spy SRAM). No M6 pair lies over
-# the spine, where the crossing past the weight SRAM runs on M6: the weight
-# SRAM's pairs stand 2 to 32 um and 52 to 82 um above its floor, the spine
-# 37 to 47 um.
-foreach {grid cells starts} {
-  sram {fakeram7_128x64 fakeram7_256x32} {{2.0 4}}
-  sram_weight {fakeram_256x128} {{2.0 4} {52.0 4}}
+# M5 straps cross the SRAMs' M4 rails, M6 pairs carry them to M7, and M7
+# straps over each SRAM carry them to the M8 mesh. With a single M6 pair and
+# the top's M7 straps alone, each SRAM's current ran along 0.12 um M5 straps
+# to one M6 pair and up one M7 strap (round 5: 9.3% on VDD at the centroid
+# SRAM, 6.6% on VSS at the spy SRAM). The centroid and spy SRAMs take M6
+# pairs every 10 um and M7 straps every 2.7 um. Over the weight SRAM, whose
+# 128 data bits leave it along its side, that density took so many tracks
+# that global route overflowed there (round 9, runs/top_route_03.rst), so it
+# takes half: M6 pairs every 20 um and M7 straps every 5.4 um. No M6 pair
+# lies over the spine, where the crossing past the weight SRAM runs on M6:
+# the weight SRAM's pairs stand 2 and 22 um, and 62 and 82 um, above its
+# floor, the spine 37 to 47 um.
+foreach {grid cells m6_pitch starts m7_spacing m7_pitch} {
+  sram {fakeram7_128x64 fakeram7_256x32} 10.0 {{2.0 4}} 0.8 2.7
+  sram_weight {fakeram_256x128} 20.0 {{2.0 2} {62.0 2}} 2.156 5.4
 } {
   define_pdn_grid -macro -cells $cells -name $grid -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
   foreach start $starts {
     lassign $start offset count
-    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.5 -pitch 10.0 -offset $offset \
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.5 -pitch $m6_pitch -offset $offset \
       -number_of_straps $count
   }
-  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.8 -pitch 2.7 -offset 0.2
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing $m7_spacing -pitch $m7_pitch -offset 0.2
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
