@@ -239,3 +239,93 @@ pin field and more at the weight SRAM's ends in P1, where its new M6 and M7
 straps take tracks. Its worst paths after the repair are all the bias read
 (``core_rdata[1]``, -419.7 ps), which the RTL change of round 9 registers.
 Round 8 was not routed in detail.
+
+The ECO stage, tried on round 5's routed database
+-------------------------------------------------
+
+``flow/scripts/top_eco.tcl`` had never run. It was run by hand through the
+flow's ``run`` target on a copy of round 5's ``5_route.odb`` (``build/eco_test``,
+twelve threads, one detailed-route iteration), to find its faults before a
+routed round needs it. What each try found:
+
+1. The extraction and the SPEF read warned ``STA-1652`` on the clock
+   tree's nets: a SPEF names a net's inner nodes ``NET:N``, and where a
+   cell has the net's name the reader takes the node for that cell's pin.
+   The stage now renames such nets first, as the final step does (425 on
+   round 5). With that, its slack with extracted parasitics equals
+   sign-off's on the same database::
+
+       top eco: before the repair, with extracted parasitics
+       worst slack max -937.3
+       worst slack min -245.1
+       tns max -156070.5
+
+2. The repair, with the router's incremental mode on and the detailed
+   router's layers set, stopped on ``RSZ-0074`` (net
+   ``u_event_input/slots_used[0]``, "found route to 1 pins, expected 5").
+   With the global-route stage's layers, the same.
+3. A full ``global_route`` first routed no net at all: every net of a
+   routed database has wires (``Routed nets: 0``).
+4. Without the router touched, the repair crashed in
+   ``makeBufferedNetGroute``, from a buffer-removal move: with parasitics
+   from a SPEF it builds its trees from global routes. With the
+   estimator's source set back to placement (``est::set_parasitics_src``),
+   the same crash.
+5. With sizing, pin and Vt swaps only, it crashed in the router's callback
+   on the first resized cell (``GRouteDbCbk::instItermsDirty``).
+6. With round 5's guides read back (``read_guides``) before the incremental
+   route, it stopped on ``RSZ-0074`` again, on ``net378``, whose guide
+   starts at (39.33, 94.62) um while its driver's pin now stands at (38.5,
+   93.2) um: round 5's guides were written by the flow's own step, before
+   the project's global-route step existed, and no longer match its
+   database.
+
+The stage stands in form 6: it reads back the guides that the project's
+global-route step writes at its very end, after its repair, which a routed
+round will show. The steps after the repair have not run on any database.
+
+Round 9: the RTL changes after the freeze
+-----------------------------------------
+
+Round 9 (``build/top9``, commit cf66208's RTL with round 8's grid) starts
+from synthesis. Its RTL registers the bias and threshold reads in their
+banks and the batch-table write in P0 (specification, RTL freeze; design
+review S10). Before the layout, ``signoff run --only lock,design,bench``,
+``--only coverage`` and ``--only mutants`` at the top passed on that RTL:
+latency 539 cycles, frame 212, BIST 6,611 cycles, coverage 100% of lines
+and branches, and the same single survivor as before (``collect_valid[3]``
+of the batch table).
+
+=====================================  =================  =================  =================
+stage                                  round 7            round 8            round 9
+=====================================  =================  =================  =================
+after the tree, setup / hold           -7.7 / +8.6 ps     -6.9 / +8.9 ps     -2.4 / +8.4 ps
+hold buffers after the tree            4,253              3,172              3,551
+global route overflow                  381                441                735
+before the repair, setup / hold        -622.6 / -63.7 ps  -662.9 / +1.4 ps   -493.2 / -43.3 ps
+after repair_design, overflow          468                588                905
+after the repair, setup / hold         -239.0 / -14.4 ps  -419.7 / +9.2 ps   -213.8 / +9.0 ps
+after the repair, overflow             777                597                945
+=====================================  =================  =================  =================
+
+The two paths that the RTL changed no longer appear among the ten worst.
+The worst is now the bias header, from the sequencer's tag register in P1
+through the bias bank's header multiplexer in P0 and back to stage A in
+P1, in one cycle (-213.8 ps), with an ``OAI22x1`` in P0 driving 60 fF at
+640 ps of slew::
+
+    u_sequencer/sram_tag[4]$_DFF_P_/CLK (P1)      590.9
+    u_bias_bank/_3389_/Y (P0)                     996.2   +249.0
+    u_bias_bank/_5068_/Y (OAI22x1, 60.1 fF)      1360.0
+    u_sequencer/_0768_/Y (back in P1)            1657.5   +297.5
+    u_sequencer/weight_a[106]$_DFF_P_/D          1660.8
+    slack                                        -213.8
+
+Its overflow is higher than round 8's, and a new part of it lies over the
+weight SRAM's side in P1, where round 8's grid laid M6 pairs every 10 um
+and M7 straps every 2.7 um over the SRAM:
+
+.. image:: img/top_route_03_r9_congestion.png
+
+Round 10 (``build/top10``, commit after this record's grid change) halves
+that density over the weight SRAM only, from round 9's synthesis.
