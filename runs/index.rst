@@ -144,3 +144,13 @@ Each run's record is beside this file.
      - 441, 597 after the repair
      - not run
      - not read
+   * - top_route_03 (round 9)
+     - cf66208 (RTL), ebe9b79's grid
+     - adt_top
+     - global route with its repair
+     - -2.4 after the tree; -493.2 before the repair, -213.8 after
+     - not read
+     - +8.4 after the tree; +9.0 after the repair (worst of the two loaded corners)
+     - 735, 945 after the repair
+     - not run
+     - not read

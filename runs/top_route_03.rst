@@ -327,5 +327,5 @@ and M7 straps every 2.7 um over the SRAM:
 
 .. image:: img/top_route_03_r9_congestion.png
 
-Round 10 (``build/top10``, commit after this record's grid change) halves
+Round 10 (``build/top10``, commit ee4895d) halves
 that density over the weight SRAM only, from round 9's synthesis.
