@@ -238,7 +238,11 @@ the last column.
      - The banks register their read data and the register file ends those
        reads a cycle later; the write leaves P0 from registers and lands a
        cycle after its transfer starts, before the frame end, with the input
-       busy until it lands (RTL after the freeze, commit cf66208).
+       busy until it lands (RTL after the freeze, commit cf66208). The bias
+       header leaves P0 from registers, its group named a cycle ahead.
      - Bench ``registers`` reads back every bias and threshold, and every
-       bench run checks each result's release time; ``signoff`` slack on
-       round 9 (global route only so far, ``runs/top_route_03.rst``).
+       bench run checks each result's release time; at round 9's global
+       route neither path is among the ten worst (``runs/top_route_03.rst``).
+       The next worst, the bias header from P1 to P0 and back (-213.8 ps),
+       is registered in P0 the same way (RTL of round 11), with every bench
+       run computing with the biases.

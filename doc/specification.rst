@@ -347,7 +347,9 @@ read from a register of its own, one cycle later, so that a read of either
 bank ends one cycle after the other register reads (the read from P2 to P0
 and back missed setup by 239 ps in one cycle at round 7's global route).
 The bias bank (``adt_bias_bank``) is placed in P0 and gives the
-sequencer the eight biases of a header for its 3-bit group number. It stood
+sequencer the eight biases of a header for its 3-bit group number, from
+registers: the sequencer names the group one cycle before stage A takes
+the header. It stood
 in P1 beside stage A at first, where its 48-entry read multiplexers, beside
 the weight SRAM, overflowed global routing, and P0 has the most free room.
 The threshold bank (``adt_threshold_bank``) is placed in P3 beside the
@@ -648,3 +650,9 @@ Changes after the freeze, each with its reason:
   ``runs/top_route_03.rst``), whose worst paths were the bias read from P2
   to P0 and back (-239.0 ps) and the slot logic's write enable from P0 to
   the batch table's clock gates in P3 (-230.3 ps), each in one cycle.
+- The bias bank gives the header from registers, and the sequencer names
+  the header's group a cycle ahead, from the tag that goes with the weight
+  SRAM's read, so stage A takes the header in the same cycle as before.
+  Reason: round 9's global-route timing report (``runs/top_route_03.rst``),
+  whose worst path ran from the sequencer's tag in P1 through the bias
+  bank's header multiplexer in P0 and back to stage A (-213.8 ps).

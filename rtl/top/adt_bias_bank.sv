@@ -1,4 +1,4 @@
-// Layer biases beside stage A, giving the sequencer one bias header at a time.
+// Layer biases in P0, giving the sequencer one bias header at a time.
 module adt_bias_bank (
   input  logic         clk,
   input  logic         shift_enable,
@@ -48,10 +48,12 @@ module adt_bias_bank (
   end
 
   // HEADER
-  // Group g holds biases 8g to 8g+7, lane l in bits 16l+15:16l.
-  always_comb begin
+  // Group g holds biases 8g to 8g+7, lane l in bits 16l+15:16l. The header
+  // leaves from registers, since stage A stands in P1: the sequencer names
+  // the group a cycle ahead.
+  always_ff @(posedge clk) begin
     for (int l = 0; l < HEADER_LANES; l++) begin
-      header[16*l+:16] = entry[{header_group, 3'(l)}];
+      header[16*l+:16] <= entry[{header_group, 3'(l)}];
     end
   end
 

@@ -45,7 +45,7 @@ module adt_sequencer
   logic                 centroid_next;
   logic [6:0]           centroid_addr_next;
   logic [3:0]           centroid_dim_next;
-  logic [1:0]           sram_pass;
+  logic [1:0]           header_pass;
 
   // FRAME COUNTER
   // The counter stops only at STOP_CYCLE, where neither stream is running,
@@ -168,11 +168,13 @@ module adt_sequencer
   end
 
   // STAGE A
-  // Biases replace the weight SRAM's output here, and the bias bank beside
-  // stage A gives the header of the group named here. The centroid stage A
+  // Biases replace the weight SRAM's output here. The bias bank in P0 gives
+  // the header of the group named here from a register of its own, so the
+  // group is named a cycle ahead, from the tag that goes with the SRAM read,
+  // and the header stands ready with the read data. The centroid stage A
   // sits beside its own SRAM in P2 and takes only its select from here.
-  assign sram_pass    = sram_tag[TAG_WT_PASS +: 2];
-  assign bias_group   = {sram_pass, 1'b0} + {2'b0, sram_tag[TAG_WT_BIAS_HI]};
+  assign header_pass  = stream_tag[TAG_WT_PASS +: 2];
+  assign bias_group   = {header_pass, 1'b0} + {2'b0, stream_tag[TAG_WT_BIAS_HI]};
 
   always_ff @(posedge clk) begin
     sram_tag <= stream_tag;
