@@ -125,7 +125,7 @@ Each run's record is beside this file.
      - not read
 
    * - top_route_03 (round 7)
-     - 4be95dc with 3dac6d0
+     - 4be95dc with the change of 21f7248
      - adt_top
      - global route with its repair, bounded
      - -622.6 before the repair, -239.0 after

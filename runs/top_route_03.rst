@@ -75,9 +75,9 @@ past 1,200 iterations without improving the worst slack and was stopped. The
 step now bounds it, and writes the ten worst paths before and after the
 repair (``5_1_grt_paths_*.rpt``). A first bound, ``-max_passes 200``, did
 not stop it (the repair went past iteration 500): it bounds the passes on
-each endpoint. The bound is ``-max_iterations 300`` (commit 3dac6d0), and
+each endpoint. The bound is ``-max_iterations 300`` (commit 21f7248), and
 the stage ran again from round 7's clock tree, from a worktree of the
-commit with round 7's power grid (commit 4be95dc with 3dac6d0 applied), so
+commit with round 7's power grid (commit 4be95dc with 21f7248's change applied), so
 that the earlier stages stayed current::
 
     Total          4712416        960515           20.38%             9 /  1 / 381
