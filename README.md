@@ -82,9 +82,12 @@ its figure. In short:
   straps over the SRAMs) read 1.82% on VDD in a partial trial on round 5's
   database and has not been measured on a routed top.
 - Round 7's fixes for the taps in the notch rows and for the scan select
-  pass where they can be checked before routing (taps, structure and
-  crossings on round 7's global-routed database; `runs/top_route_03.rst`);
-  the ECO stage on a routed database has still not run.
+  pass where they can be checked before routing (taps, gatesim with the
+  BIST run, structure and crossings on round 7's global-routed database;
+  `runs/top_route_03.rst`). The ECO stage, tried on round 5's routed
+  database, reproduced sign-off's slack from its own extraction but its
+  repair stopped there (round 5's guides no longer match its database);
+  it has not run to the end on any database.
 - `signoff` cannot serve the L-shaped tile in two checks (placement padding,
   macro overlap; `scripts/check_l_overlap.py` stands in) and cannot take the
   tiles' scan inputs under `[[inserted]]` (equiv and rtl; the scan shift
@@ -146,7 +149,7 @@ Other targets:
 | target | does |
 |---|---|
 | `make tile-place`, `make top-place` | each level through placement (the top's with its scan chains stitched) |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-views` | the top's clock tree, global route with repair, detailed route with fill, timing ECO on the routed database, final report and GDS with the tile's GDS copied in, and its LEF, Liberty at SS and FF, chain file and BIST SVF; `TOP_WORK=FOLDER` builds in another folder |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-views` | the top's clock tree, global route with repair, detailed route with fill, timing ECO on the routed database (so far tried only on round 5's, where its repair stopped: `runs/top_route_03.rst`), final report and GDS with the tile's GDS copied in, and its LEF, Liberty at SS and FF, chain file and BIST SVF; `TOP_WORK=FOLDER` builds in another folder |
 | `make tile-final`, `make tile-views` | the routed tile and GDS; its LEF, Liberty at SS, TT and FF, and chain file |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each, and the own checks |
 | `make views` | the hand-off views of both levels in `build/handoff` |
