@@ -327,5 +327,23 @@ and M7 straps every 2.7 um over the SRAM:
 
 .. image:: img/top_route_03_r9_congestion.png
 
-Round 10 (``build/top10``, commit ee4895d) halves
-that density over the weight SRAM only, from round 9's synthesis.
+Round 10 (``build/top10``, commit ee4895d) was to halve that density over
+the weight SRAM only, from round 9's synthesis (its stage copied). It did
+not stay so: the RTL change of round 11 was made while round 10 ran, and
+the flow's own make, which goes by dates inside a stage, synthesized again
+with the new RTL under round 10's global-placement stage, with round 9's
+synthesis hash still in its stamp. Its netlist came out equal to round 11's
+(``cmp``), and so did its clock tree (-3.02 ps, +8.60 ps, 1,958 hold
+buffers in both); it was stopped as a duplicate. The README now warns
+against editing a running round's inputs.
+
+Round 11: the bias header registered, and the weight SRAM's straps halved
+--------------------------------------------------------------------------
+
+Round 11 (``build/top11``, commit 463ee59) has the RTL that registers the
+bias header in P0, the group named a cycle ahead (specification, RTL
+freeze), and round 10's grid. Before the layout, ``signoff run --only
+lock,design,bench``, ``--only coverage`` and ``--only mutants`` passed on
+that RTL (latency 539, frame 212, BIST 6,611, 100% of lines and branches,
+the same survivor). Synthesis gave 23,218 cells of the top's own (round 9:
+22,979), 6,299 of them flops and latches (6,171).

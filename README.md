@@ -142,7 +142,7 @@ equal the generator's output, then `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at the top, the tile's flow through placement with the
 floorplan and scan check (`scripts/check_floorplan.tcl`), and
 `signoff run --early` on the placed tile and on the top's synthesized
-netlist. It took 22 minutes on this machine, shared with three flow runs (commit 88ae04e).
+netlist. It took 18 minutes on this machine, shared with two flow runs (commit 463ee59).
 
 Other targets:
 
@@ -160,7 +160,10 @@ runs again only when its inputs change. The stages name inputs outside the
 repository (the tile's views and GDS, the previous stage's hash) by absolute
 path, so a checkout in another folder runs every stage again; pass
 `TOP_TILE_VIEWS` and `TOP_TILE_GDS` with the first checkout's paths to keep
-them current.
+them current. Inside a stage the flow's own make still goes by dates: an
+RTL file edited while a round runs makes its next stage synthesize again,
+under the old stage hash (round 10, `runs/top_route_03.rst`). Edit no input
+of a running round.
 
 ## Layout of the repository
 
