@@ -601,8 +601,10 @@ From round 8 the top's grid (``flow/scripts/top_pdn.tcl``) has:
   each rail has a strap every 6.25 um and a VSS and a VDD strap lie 1.5 um
   either side of each bump row and column;
 - over each SRAM, M5 straps every 2.16 um across its M4 rails, M6 pairs
-  every 10 um (none over the spine, where the crossing past the weight SRAM
-  runs on M6) and M7 straps every 2.7 um joined to the M8 mesh.
+  (none over the spine, where the crossing past the weight SRAM runs on M6)
+  and M7 straps joined to the M8 mesh: every 10 um and 2.7 um over the
+  centroid and spy SRAMs, and from round 10 every 20 um and 5.4 um over the
+  weight SRAM, whose data bits leave along its side.
 
 The bump array stands midway between the first VSS and VDD straps of M9
 and of M8, with VDD at the south-west bump: 17 VDD and 16 VSS bumps over the
