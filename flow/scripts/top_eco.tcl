@@ -81,10 +81,10 @@ remove_fillers
 # callback on a resized cell). The global-route stage's guides are read
 # back at the start, with that stage's layers (M8 as a top layer without
 # capacity, so that M7 stays open over the tiles), and the router then
-# follows the repair incrementally. Every call of global_route sets the router's
-# options afresh, so each names the flow's arguments, with the overflow
-# allowed. The repair is bounded as after global route: the worst path
-# settles within about a hundred iterations, and later ones only trade
+# follows the repair incrementally. Every call of global_route sets the
+# router's options afresh, so each names the flow's arguments, with the
+# overflow allowed. The repair is bounded as after global route: the worst
+# path settles within about a hundred iterations, and later ones only trade
 # other endpoints' slack.
 global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 repair_timing_helper -max_iterations 300
