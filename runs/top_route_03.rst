@@ -347,3 +347,22 @@ lock,design,bench``, ``--only coverage`` and ``--only mutants`` passed on
 that RTL (latency 539, frame 212, BIST 6,611, 100% of lines and branches,
 the same survivor). Synthesis gave 23,218 cells of the top's own (round 9:
 22,979), 6,299 of them flops and latches (6,171).
+
+=====================================  =================  =================
+stage                                  round 9            round 11
+=====================================  =================  =================
+after the tree, setup / hold           -2.4 / +8.4 ps     -3.0 / +8.6 ps
+hold buffers after the tree            3,551              1,958
+global route overflow                  735                674
+before the repair, setup / hold        -493.2 / -43.3 ps  -585.3 / -105.1 ps
+=====================================  =================  =================
+
+.. image:: img/top_route_03_r11_congestion.png
+
+With the weight SRAM's straps halved, the overflow over its side in P1 is
+nearly gone; what remains lies at the columns' pin fields in the spine, as
+in rounds 7 and 8. Before the repair, the worst paths are the sequencer's
+frame cycle in P1 into the slot logic in P0 (-585.3 ps) and a weight
+broadcast bit from stage A to column 3's stage B (-566.1 ps); the repair
+after global route buffers such paths (in round 9 neither was among the
+ten worst after it).
