@@ -19,12 +19,13 @@ commit 5d98df5 with the same figures (`runs/tile_route_01.rst`). The top
 by `signoff run` in full: `SIGNOFF FAIL adt_top`, with 16 checks passing
 and the misses listed in `signoff/pending` (`runs/top_route_02.rst`). Its
 detailed route left 1,270 violations along the crowded spine, and its
-timing misses by 937 ps at SS. Rounds 7 to 9 have not been routed: each
+timing misses by 937 ps at SS. Rounds 7 to 11 have not been routed: each
 stops at global route, where the spine still overflows at the columns' pin
 fields (`runs/top_route_03.rst`). Round 8 carries a denser power grid for
-the IR drop with the bumps as sources, and round 9 adds RTL changes made
-after the freeze for the two cross-die paths that bound round 7's timing
-(commit cf66208, with bench, coverage and mutants passing). The RTL was
+the IR drop with the bumps as sources, and rounds 9 and 11 add RTL changes
+made after the freeze for the three cross-die paths that bound the timing
+at global route (commits cf66208 and 463ee59, each with bench, coverage and
+mutants passing). The RTL was
 frozen at commit 5d98df5 and has changed since only as the specification's
 RTL freeze section lists, each change with its reason.
 
@@ -74,7 +75,8 @@ its figure. In short:
   bias read from P2 to P0 and back; the batch-table write from P0 to P3).
   The RTL now registers both (commit cf66208), and round 9 reached -213.8
   ps, now on the bias header, from P1 to the bias bank in P0 and back in
-  one cycle. None of these rounds has been routed.
+  one cycle, which the RTL of round 11 registers too (commit 463ee59).
+  None of these rounds has been routed.
 - The stage B flops stand up to 295 ps from the mean clock arrival of the
   registers on the top's ports, against 47 ps (round 5).
 - IR drop: with the bumps as sources round 5 reads 9.32% (VDD) and 6.61%
