@@ -154,3 +154,13 @@ Each run's record is beside this file.
      - 735, 945 after the repair
      - not run
      - not read
+   * - top_route_03 (round 11)
+     - 463ee59
+     - adt_top
+     - global route with its repair
+     - -3.0 after the tree; -585.3 before the repair, -39.9 after
+     - not read
+     - +8.6 after the tree; +5.6 after the repair (worst of the two loaded corners)
+     - 674, 800 after the repair
+     - not run
+     - not read

@@ -355,6 +355,10 @@ after the tree, setup / hold           -2.4 / +8.4 ps     -3.0 / +8.6 ps
 hold buffers after the tree            3,551              1,958
 global route overflow                  735                674
 before the repair, setup / hold        -493.2 / -43.3 ps  -585.3 / -105.1 ps
+after repair_design, overflow          905                743
+after the repair, setup / hold         -213.8 / +9.0 ps   -39.9 / +5.6 ps
+after the repair, overflow             945                800
+overflow on M6 / M2 / M4               556 / 188 / 176    441 / 177 / 165
 =====================================  =================  =================
 
 .. image:: img/top_route_03_r11_congestion.png
@@ -366,3 +370,13 @@ frame cycle in P1 into the slot logic in P0 (-585.3 ps) and a weight
 broadcast bit from stage A to column 3's stage B (-566.1 ps); the repair
 after global route buffers such paths (in round 9 neither was among the
 ten worst after it).
+
+After the repair (794 buffers from ``repair_design``, 55 for setup, 715
+cells resized, 162 hold buffers), round 11 stands at -39.9 ps setup and
++5.6 ps hold with global-route parasitics, the best of any round at this
+stage (round 7: -239.0 ps). Its worst paths are the bias writes, from the
+register file's address in P2 to the bias bank's entry clock gates in P0
+(-39.9 ps, ``g_entry[45].u_gate/u_icg``), and the core reset's release
+to ``ev_ready`` and the weight staging register (-39.4 and -37.9 ps). The
+overflow, 800, is still too high to route on, so round 11 was not taken to
+detailed routing either.
