@@ -245,4 +245,6 @@ the last column.
        route neither path is among the ten worst (``runs/top_route_03.rst``).
        The next worst, the bias header from P1 to P0 and back (-213.8 ps),
        is registered in P0 the same way (RTL of round 11), with every bench
-       run computing with the biases.
+       run computing with the biases. Round 11's global route: -39.9 ps
+       after its repair, none of the three among the worst (open until a
+       round is routed).
