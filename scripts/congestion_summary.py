@@ -5,32 +5,44 @@ import re
 import sys
 
 
+Entry = collections.namedtuple("Entry", "kind capacity usage overflow box nets")
+
+
+def read_congestion(path, tool):
+    """The overflowed cells of a global-route congestion report, each with
+    its direction (H or V), figures, box in um and nets. Stops on a report
+    without entries or with an entry that does not read."""
+    entries = open(path).read().split("violation type: ")[1:]
+    if not entries:
+        sys.exit(f"{tool}: no entries in {path}")
+    cells = []
+    for entry in entries:
+        usage = re.search(r"capacity:(\d+) usage:(\d+) overflow:(\d+)", entry)
+        box = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", entry)
+        if not usage or not box:
+            sys.exit(f"{tool}: cannot read entry: {entry[:200]}")
+        cells.append(Entry(entry[0], *map(int, usage.groups()), tuple(map(float, box.groups())),
+                           re.findall(r"net:(\S+)", entry)))
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("--top", type=int, default=12)
     options = parser.parse_args()
-    entries = open(options.report).read().split("violation type: ")[1:]
-    if not entries:
-        sys.exit(f"congestion_summary: no entries in {options.report}")
     totals = collections.Counter()
     nets = {"H": collections.Counter(), "V": collections.Counter()}
     places = collections.Counter()
-    for entry in entries:
-        kind = entry[0]
-        usage = re.search(r"capacity:(\d+) usage:(\d+) overflow:(\d+)", entry)
-        box = re.search(r"bbox = \(([\d.]+), ([\d.]+)\)", entry)
-        if not usage or not box:
-            sys.exit(f"congestion_summary: cannot read entry: {entry[:200]}")
-        capacity, _, overflow = map(int, usage.groups())
-        x, y = float(box.group(1)), float(box.group(2))
-        zone = "no capacity" if capacity == 0 else "with capacity"
-        totals[(kind, zone)] += overflow
-        places[(kind, int(x // 40) * 40, int(y // 30) * 30)] += overflow
-        for net in re.findall(r"net:(\S+)", entry):
+    for cell in read_congestion(options.report, "congestion_summary"):
+        x, y = cell.box[:2]
+        zone = "no capacity" if cell.capacity == 0 else "with capacity"
+        totals[(cell.kind, zone)] += cell.overflow
+        places[(cell.kind, int(x // 40) * 40, int(y // 30) * 30)] += cell.overflow
+        for net in cell.nets:
             group = re.sub(r"\\\[\d+\\\]", "[]", net)
             group = re.sub(r"(_\d+_|net\d+)$", "*", group)
-            nets[kind][group] += 1
+            nets[cell.kind][group] += 1
     print(f"overflow total {sum(totals.values())}")
     for (kind, zone), value in sorted(totals.items()):
         print(f"  {kind} {zone:14s} {value}")

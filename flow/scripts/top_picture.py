@@ -1,5 +1,4 @@
 import argparse
-import re
 import struct
 import sys
 import zlib
@@ -8,6 +7,7 @@ from pathlib import Path
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from congestion_summary import read_congestion  # noqa: E402
 from tile_outline import overlap_rects, placed_rect  # noqa: E402
 
 PLACED = ("PLACED", "FIRM", "LOCKED", "FIXED", "COVER")
@@ -117,19 +117,12 @@ def main():
 
     # CONGESTION
     if args.congestion:
-        entries = open(args.congestion).read().split("violation type: ")[1:]
-        if not entries:
-            sys.exit(f"top picture: no overflow entries in {args.congestion}")
+        cells = read_congestion(args.congestion, "top picture")
         dbu = block.getDbUnitsPerMicron()
-        for entry in entries:
-            usage = re.search(r"capacity:(\d+) usage:(\d+) overflow:(\d+)", entry)
-            box = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", entry)
-            if not usage or not box:
-                sys.exit(f"top picture: cannot read entry: {entry[:200]}")
-            x0, y0, x1, y1 = (float(v) * dbu for v in box.groups())
-            colour = OVERFLOW_NO_CAPACITY if usage.group(1) == "0" else OVERFLOW
-            fill_box(x0, y0, x1, y1, colour)
-        print(f"top picture: {len(entries)} overflowed cells from {args.congestion}")
+        for cell in cells:
+            x0, y0, x1, y1 = (v * dbu for v in cell.box)
+            fill_box(x0, y0, x1, y1, OVERFLOW_NO_CAPACITY if cell.capacity == 0 else OVERFLOW)
+        print(f"top picture: {len(cells)} overflowed cells from {args.congestion}")
 
     canvas.frame(0, 0, canvas.width - 1, canvas.height - 1, OUTLINE)
     canvas.write_png(args.png)
