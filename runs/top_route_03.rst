@@ -146,8 +146,12 @@ Where the spine overflows
 
 ``flow/scripts/top_picture.py`` now takes a global-route congestion report
 and draws its overflowed cells over the placed top: red where the layer has
-capacity, magenta where it has none. Round 7's first global route (the
-report of its congestion iterations, ``congestion.rpt``, 595 cells):
+capacity, magenta where it has none. Each picture here is drawn from
+``congestion.rpt`` as the global-route step left it: the step names other
+files for the incremental routes after its repairs, but the router wrote
+``congestion.rpt`` again at the last of them (its date is the step's end),
+so the pictures and the counts below show the congestion after the repair,
+not after the first route. Round 7 (595 cells):
 
 .. image:: img/top_route_03_r7_congestion.png
 
@@ -363,7 +367,9 @@ overflow on M6 / M2 / M4               556 / 188 / 176    441 / 177 / 165
 
 .. image:: img/top_route_03_r11_congestion.png
 
-With the weight SRAM's straps halved, the overflow over its side in P1 is
+Drawn, as the others, from the report after the repair (a first drawing
+during the repair showed the first route's report). With the weight SRAM's
+straps halved, the overflow over its side in P1 is
 nearly gone; what remains lies at the columns' pin fields in the spine, as
 in rounds 7 and 8. Before the repair, the worst paths are the sequencer's
 frame cycle in P1 into the slot logic in P0 (-585.3 ps) and a weight
