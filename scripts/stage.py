@@ -8,6 +8,21 @@ import sys
 import time
 
 
+def key(pattern, name):
+    # A file's content counts, and where it stands among the inputs, but not
+    # the folder that the checkout or the work folder lies in: a copied work
+    # folder, or a checkout elsewhere, keeps its stages. A named file is
+    # known by its place in the list. The makefiles' patterns reach this
+    # script expanded by the shell, so an added file lengthens the list; a
+    # pattern passed quoted keeps each match's path below its fixed folder.
+    if not glob.has_magic(pattern):
+        return ""
+    fixed = pattern
+    while glob.has_magic(fixed):
+        fixed = os.path.dirname(fixed)
+    return os.path.relpath(name, fixed or ".")
+
+
 def digest(patterns, words):
     total = hashlib.sha256()
     for word in words:
@@ -16,10 +31,11 @@ def digest(patterns, words):
         names = sorted(glob.glob(pattern, recursive=True))
         if not names:
             sys.exit(f"stage: input {pattern} matches nothing")
+        total.update(b"\1")
         for name in names:
             if os.path.isdir(name):
                 continue
-            total.update(name.encode() + b"\0")
+            total.update(key(pattern, name).encode() + b"\0")
             with open(name, "rb") as handle:
                 total.update(hashlib.sha256(handle.read()).digest())
     return total.hexdigest()

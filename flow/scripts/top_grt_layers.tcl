@@ -11,6 +11,18 @@ set_routing_layers -signal M2-M8 -clock M4-M7
 # it was 10,674.
 set ::top_grt_adjustment 0.15
 set_global_routing_layer_adjustment M2-M7 $::top_grt_adjustment
+# The tiles own M1 to M6, so the horizontal layers matter only in the spine
+# and the pockets. There M4 and M6 carry no standard cell's pin (only the
+# SRAMs' M4 pins, at their east edges), so the detailed router needs no
+# tracks held back on them for pin access. In round 11 each cut across
+# column 1's pin field carried 390 to 440 nets against 527 derated tracks,
+# and the 800 overflow lay in the columns' pin fields, at 1 or 2 tracks a
+# gcell; with nothing held back on M4 and M6 each cut has 54 tracks more.
+# M2 keeps its adjustment for the cells' pins.
+set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M6 0.0
+# The spine cut report (top_spine_cuts.tcl) derives its budgets from these.
+set ::top_grt_adjustments [dict create M2 $::top_grt_adjustment M4 0.0 M6 0.0]
 set_global_routing_layer_adjustment M8 1.0
 
 # CLOCK NETS

@@ -78,7 +78,7 @@ puts [format "%-6s %-10s %6s %6s %6s %8s %8s" cut x_um M2 M4 M6 total budget]
 foreach column {0 1 2 3} {
   set x [expr {round(([column_x $column] + $::top::notch_width) * $dbu)}]
   set used {}
-  set tracks 0
+  set budget 0
   foreach layer_name $cut_layers {
     set layer [$tech findLayer $layer_name]
     set names [crossing_nets $layer $x $spine_bottom $spine_top]
@@ -86,9 +86,9 @@ foreach column {0 1 2 3} {
       puts $listing "P$column $layer_name $name"
     }
     lappend used [llength $names]
-    incr tracks [tracks_between $layer $spine_bottom $spine_top]
+    set tracks [tracks_between $layer $spine_bottom $spine_top]
+    incr budget [expr {int(floor($tracks * (1 - [dict get $::top_grt_adjustments $layer_name])))}]
   }
-  set budget [expr {int(floor($tracks * (1 - $::top_grt_adjustment)))}]
   set total [tcl::mathop::+ {*}$used]
   puts [format "%-6s %-10.3f %6d %6d %6d %8d %8d" P$column [expr {double($x) / $dbu}] {*}$used $total $budget]
   if {$total > $budget} {

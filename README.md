@@ -160,11 +160,10 @@ Other targets:
 | `make coverage` | line and branch coverage of the bench |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage
-runs again only when its inputs change. The stages name inputs outside the
-repository (the tile's views and GDS, the previous stage's hash) by absolute
-path, so a checkout in another folder runs every stage again; pass
-`TOP_TILE_VIEWS` and `TOP_TILE_GDS` with the first checkout's paths to keep
-them current. Inside a stage the flow's own make still goes by dates: an
+runs again only when its inputs' content changes (`scripts/stage.py`): a
+named input counts by its content and its place in the list, not its path,
+so a copied work folder (`TOP_WORK`) or a checkout in another folder keeps
+its stages. Inside a stage the flow's own make still goes by dates: an
 RTL file edited while a round runs makes its next stage synthesize again,
 under the old stage hash (round 10, `runs/top_route_03.rst`). Edit no input
 of a running round.
