@@ -10,8 +10,29 @@ source [file join [file dirname [info script]] top_place_check.tcl]
 # the router's options afresh and the flow names them only on the first. The
 # top routes in a step of its own that names them on every call and keeps
 # the overflow for the detailed router.
+# The router writes its congestion report under the name given at the first
+# route and writes it again at each incremental route's end (a name given
+# there is not used), so each state is copied aside as it is reached. The
+# report is removed before each route, so that a route after which the
+# router wrote none leaves a note instead of the last state's copy.
+proc top_keep_congestion {name} {
+  set report $::env(REPORTS_DIR)/congestion.rpt
+  set kept $::env(REPORTS_DIR)/congestion_$name.rpt
+  if {[file exists $report]} {
+    file copy -force $report $kept
+  } else {
+    set stream [open $kept w]
+    puts $stream "the router wrote no congestion report after the $name route"
+    close $stream
+    utl::info FLW 1157 "top global route: no congestion report after the $name route"
+  }
+  file delete -force $report
+}
+
+file delete -force $::env(REPORTS_DIR)/congestion.rpt
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+top_keep_congestion first_route
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -31,8 +52,8 @@ repair_design_helper
 global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 top_move_to_rows "top global route, after repair_design"
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+top_keep_congestion post_repair_design
 
 # The repair meets the worst path within about a hundred iterations; after
 # that it only trades the total slack of the other endpoints, for over an
@@ -44,8 +65,8 @@ repair_timing_helper -max_iterations 300
 global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 top_move_to_rows "top global route, after repair_timing"
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+top_keep_congestion post_repair_timing
 top_check_placement "top global route"
 
 estimate_parasitics -global_routing
