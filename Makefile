@@ -82,7 +82,7 @@ own-checks: signoff-top
 	python3 scripts/four_state.py --netlist $(TOP_RESULTS)/6_final.v --netlist $(T)/6_final.v $(SRAM_MODELS) \
 		--top adt_top --work build/own_checks/four_state_top
 	openroad -no_init -exit -python scripts/check_spine_cuts.py --odb $(TOP_RESULTS)/6_final.odb \
-		--adjustment $$(sed -n 's/^set ::top_grt_adjustment //p' flow/scripts/top_grt_layers.tcl)
+		--adjustments "$$(sed -n 's/^set ::top_grt_adjustments {\(.*\)}$$/\1/p' flow/scripts/top_grt_layers.tcl)"
 
 # HAND-OFF
 # Every view that chip integration takes, gathered in one folder.

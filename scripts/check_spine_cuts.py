@@ -41,9 +41,20 @@ def tracks_between(block, layer, bottom, top):
 def main():
     parser = argparse.ArgumentParser(description="Routed nets across the spine at each pocket's east edge.")
     parser.add_argument("--odb", required=True, help="the routed top")
-    parser.add_argument("--adjustment", type=float, required=True,
-                        help="share of tracks the global router holds back; the budget is the rest")
+    parser.add_argument("--adjustments", required=True,
+                        help="share of tracks the global router holds back on each cut layer, as "
+                             "'M2 0.15 M4 0.0 M6 0.0'; the budget is the rest")
     args = parser.parse_args()
+    words = args.adjustments.split()
+    if len(words) % 2:
+        sys.exit(f"check_spine_cuts: cannot read the adjustments '{args.adjustments}'")
+    try:
+        adjustments = {words[i]: float(words[i + 1]) for i in range(0, len(words), 2)}
+    except ValueError:
+        sys.exit(f"check_spine_cuts: cannot read the adjustments '{args.adjustments}'")
+    if sorted(adjustments) != sorted(CUT_LAYERS) or not all(0 <= a < 1 for a in adjustments.values()):
+        sys.exit(f"check_spine_cuts: the adjustments must give each of {', '.join(CUT_LAYERS)} a share "
+                 f"from 0 to 1, not '{args.adjustments}'")
 
     db = odb.dbDatabase.create()
     if odb.read_db(db, args.odb) is None:
@@ -81,13 +92,15 @@ def main():
         cut = notch_of(tiles[column])[2]
         counts = []
         tracks = 0
+        budget = 0
         for name in CUT_LAYERS:
             layer = tech.findLayer(name)
             counts.append(sum(1 for net_spans in spans.values()
                               if any(x0 < cut < x1 for x0, x1 in net_spans[name])))
-            tracks += tracks_between(block, layer, spine_bottom, spine_top)
+            layer_tracks = tracks_between(block, layer, spine_bottom, spine_top)
+            tracks += layer_tracks
+            budget += int(layer_tracks * (1 - adjustments[name]))
         total = sum(counts)
-        budget = int(tracks * (1 - args.adjustment))
         print(f"P{column:<5d} {cut / dbu:9.3f} " + " ".join(f"{count:5d}" for count in counts)
               + f" {total:6d} {tracks:7d} {budget:7d} {100.0 * total / tracks:5.1f}%")
         if total > budget:

@@ -19,10 +19,12 @@ set_global_routing_layer_adjustment M2-M7 $::top_grt_adjustment
 # and the 800 overflow lay in the columns' pin fields, at 1 or 2 tracks a
 # gcell; with nothing held back on M4 and M6 each cut has 54 tracks more.
 # M2 keeps its adjustment for the cells' pins.
-set_global_routing_layer_adjustment M4 0.0
-set_global_routing_layer_adjustment M6 0.0
-# The spine cut report (top_spine_cuts.tcl) derives its budgets from these.
-set ::top_grt_adjustments [dict create M2 $::top_grt_adjustment M4 0.0 M6 0.0]
+# The spine cut reports (top_spine_cuts.tcl, check_spine_cuts.py) read their
+# budgets from this line.
+set ::top_grt_adjustments {M2 0.15 M4 0.0 M6 0.0}
+dict for {layer adjustment} $::top_grt_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_global_routing_layer_adjustment M8 1.0
 
 # CLOCK NETS
