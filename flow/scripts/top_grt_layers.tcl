@@ -18,11 +18,15 @@ set_global_routing_layer_adjustment M2-M7 $::top_grt_adjustment
 # column 1's pin field carried 390 to 440 nets against 527 derated tracks,
 # and the 800 overflow lay in the columns' pin fields, at 1 or 2 tracks a
 # gcell; with nothing held back on M4 and M6 each cut has 54 tracks more.
-# M2 keeps its adjustment for the cells' pins.
+# Round 12 from round 11's tree: that alone left 26 overflow after the first
+# route; with M2 held back by 5% instead of 15% as well, 4, and 3 after the
+# repair (its report lists one gcell, inside a tile, of no capacity, where a
+# net from the south edge turns), with -15.6 ps of setup against -39.9 ps.
+set_global_routing_layer_adjustment M2 0.05
 set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M6 0.0
 # The spine cut report (top_spine_cuts.tcl) derives its budgets from these.
-set ::top_grt_adjustments [dict create M2 $::top_grt_adjustment M4 0.0 M6 0.0]
+set ::top_grt_adjustments [dict create M2 0.05 M4 0.0 M6 0.0]
 set_global_routing_layer_adjustment M8 1.0
 
 # CLOCK NETS
