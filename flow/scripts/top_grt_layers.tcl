@@ -18,10 +18,13 @@ set_global_routing_layer_adjustment M2-M7 $::top_grt_adjustment
 # column 1's pin field carried 390 to 440 nets against 527 derated tracks,
 # and the 800 overflow lay in the columns' pin fields, at 1 or 2 tracks a
 # gcell; with nothing held back on M4 and M6 each cut has 54 tracks more.
-# M2 keeps its adjustment for the cells' pins.
+# Round 12 from round 11's tree: that alone left 26 overflow after the first
+# route; with M2 held back by 5% instead of 15% as well, 4, and 3 after the
+# repair (its report lists one gcell, inside a tile, of no capacity, where a
+# net from the south edge turns), with -15.6 ps of setup against -39.9 ps.
 # The spine cut reports (top_spine_cuts.tcl, check_spine_cuts.py) read their
 # budgets from this line.
-set ::top_grt_adjustments {M2 0.15 M4 0.0 M6 0.0}
+set ::top_grt_adjustments {M2 0.05 M4 0.0 M6 0.0}
 dict for {layer adjustment} $::top_grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
