@@ -127,12 +127,23 @@ top-route: top-grt
 			test -s $(TOP_RESULTS)/5_3_fillcell.odb && $(TOP_FLOW) do-5_route do-5_route.sdc'
 
 # The timing ECO on the routed top (flow/scripts/top_eco.tcl) writes the
-# database that the flow's final report and GDS start from.
+# database that the flow's final report and GDS start from. TOP_ECO=none
+# passes the routed database on unchanged (flow/scripts/top_eco_none.tcl);
+# the script counts among the stage's inputs, so the two ways keep apart.
+TOP_ECO ?= repair
+ifeq ($(TOP_ECO),repair)
+TOP_ECO_SCRIPT := flow/scripts/top_eco.tcl
+else ifeq ($(TOP_ECO),none)
+TOP_ECO_SCRIPT := flow/scripts/top_eco_none.tcl
+else
+$(error TOP_ECO is repair or none, not $(TOP_ECO))
+endif
+
 top-eco: top-route
-	$(call top_route_stage,eco,$(TOP_STAMPS)/route.sha flow/scripts/top_eco.tcl flow/scripts/top_final_names.tcl \
+	$(call top_route_stage,eco,$(TOP_STAMPS)/route.sha $(TOP_ECO_SCRIPT) flow/scripts/top_final_names.tcl \
 		flow/scripts/top_grt_layers.tcl flow/scripts/top_drt_layers.tcl \
 		flow/scripts/top_place_check.tcl,6_1_fill.odb 6_1_fill.sdc) \
-		bash -c '$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		bash -c '$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco && \
 			test -s $(TOP_RESULTS)/6_1_fill.odb'
 
 top-final: top-eco
