@@ -153,7 +153,7 @@ Other targets:
 | target | does |
 |---|---|
 | `make tile-place`, `make top-place` | each level through placement (the top's with its scan chains stitched) |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-views` | the top's clock tree, global route with repair, detailed route with fill, timing ECO on the routed database (so far tried only on round 5's, where its repair stopped: `runs/top_route_03.rst`), final report and GDS with the tile's GDS copied in, and its LEF, Liberty at SS and FF, chain file and BIST SVF; `TOP_WORK=FOLDER` builds in another folder |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-views` | the top's clock tree, global route with repair, detailed route with fill, timing ECO on the routed database (`TOP_ECO=none` passes it on unchanged), final report and GDS with the tile's GDS copied in, and its LEF, Liberty at SS and FF, chain file and BIST SVF; `TOP_WORK=FOLDER` builds in another folder |
 | `make tile-final`, `make tile-views` | the routed tile and GDS; its LEF, Liberty at SS, TT and FF, and chain file |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each, and the own checks |
 | `make views` | the hand-off views of both levels in `build/handoff` |
