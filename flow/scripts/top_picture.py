@@ -8,6 +8,7 @@ import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 from congestion_summary import read_congestion  # noqa: E402
+from route_drc_summary import read_route_drc  # noqa: E402
 from tile_outline import overlap_rects, placed_rect  # noqa: E402
 
 PLACED = ("PLACED", "FIRM", "LOCKED", "FIXED", "COVER")
@@ -21,6 +22,7 @@ FIXED_CELL = (180, 30, 30)
 PIN = (20, 150, 60)
 OVERFLOW = (220, 20, 20)
 OVERFLOW_NO_CAPACITY = (200, 0, 200)
+VIOLATION = (0, 0, 0)
 
 
 class Canvas:
@@ -60,6 +62,7 @@ def main():
     parser.add_argument("--width", type=int, default=600)
     parser.add_argument("--congestion", help="a global-route congestion report: its overflowed cells are drawn "
                         "red, or magenta where the layer has no capacity")
+    parser.add_argument("--drc", help="a detailed-route DRC report: each violation is drawn as a black mark of 3 x 3 pixels")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -123,6 +126,15 @@ def main():
             x0, y0, x1, y1 = (v * dbu for v in cell.box)
             fill_box(x0, y0, x1, y1, OVERFLOW_NO_CAPACITY if cell.capacity == 0 else OVERFLOW)
         print(f"top picture: {len(cells)} overflowed cells from {args.congestion}")
+
+    # ROUTING VIOLATIONS
+    if args.drc:
+        violations = read_route_drc(args.drc, "top picture")
+        dbu = block.getDbUnitsPerMicron()
+        for violation in violations:
+            x, y = px((violation.box[0] + violation.box[2]) / 2 * dbu, (violation.box[1] + violation.box[3]) / 2 * dbu)
+            canvas.fill(x - 1, y - 1, x + 1, y + 1, VIOLATION)
+        print(f"top picture: {len(violations)} routing violations from {args.drc}")
 
     canvas.frame(0, 0, canvas.width - 1, canvas.height - 1, OUTLINE)
     canvas.write_png(args.png)
