@@ -12,19 +12,15 @@ set_routing_layers -signal M2-M8 -clock M4-M7
 set ::top_grt_adjustment 0.15
 set_global_routing_layer_adjustment M2-M7 $::top_grt_adjustment
 # The tiles own M1 to M6, so the horizontal layers matter only in the spine
-# and the pockets. There M4 and M6 carry no standard cell's pin (only the
-# SRAMs' M4 pins, at their east edges), so the detailed router needs no
-# tracks held back on them for pin access. In round 11 each cut across
-# column 1's pin field carried 390 to 440 nets against 527 derated tracks,
-# and the 800 overflow lay in the columns' pin fields, at 1 or 2 tracks a
-# gcell; with nothing held back on M4 and M6 each cut has 54 tracks more.
-# Round 12 from round 11's tree: that alone left 26 overflow after the first
-# route; with M2 held back by 5% instead of 15% as well, 4, and 3 after the
-# repair (its report lists one gcell, inside a tile, of no capacity, where a
-# net from the south edge turns), with -15.6 ps of setup against -39.9 ps.
+# and the pockets. Round 12b held back nothing on M4 and M6 and 5% on M2:
+# the global route then fitted the nets (3 overflow against round 11's 800),
+# but the detailed router could not lay them out (9,053 violations after
+# five passes against round 5's 1,674), at the weight SRAM's M4 pins in P1
+# and in the spine's stage B fields, where the held-back tracks had stood
+# for room it needs (runs/top_route_04.rst). The cut layers keep 15%.
 # The spine cut reports (top_spine_cuts.tcl, check_spine_cuts.py) read their
 # budgets from this line.
-set ::top_grt_adjustments {M2 0.05 M4 0.0 M6 0.0}
+set ::top_grt_adjustments {M2 0.15 M4 0.15 M6 0.15}
 dict for {layer adjustment} $::top_grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -1,0 +1,104 @@
+Top route 04: the spine's tracks, round 12 routed
+==================================================
+
+Round 12 continues from round 11's clock tree (RTL of 463ee59, round 10's
+power grid) with a new global-route setting. Its two variants ran side by
+side from copies of round 11's work folder (``build/top12``,
+``build/top12b``).
+
+What held back the spine's tracks
+---------------------------------
+
+In round 11 the overflow (674 after the first route, 800 after the repair)
+lay at the columns' pin fields in the spine, one or two tracks a gcell. The
+guides of round 11's global route, counted at cuts across column 1's spine
+(a scratch script on ``5_1_grt.odb``, reading each net's guides on M2, M4
+and M6 between the tiles), gave 390 to 440 nets a cut, against 622 tracks
+and 527 after the router's adjustment of 15% on every layer. The tiles own
+M1 to M6, so the horizontal layers count only in the spine and the pockets,
+where M4 and M6 reach no standard cell's pin: the adjustment there held
+back 54 tracks a cut for pin access that those layers never give.
+
+``flow/scripts/top_grt_layers.tcl`` now names each cut layer's adjustment
+on one line, which the router, ``flow/scripts/top_spine_cuts.tcl`` and
+``scripts/check_spine_cuts.py`` (``--adjustments``; seen to fail on a budget
+too small and on adjustments it cannot read) all take. The two variants:
+
+==========================================  ==================  ==================
+global route, round 11's tree               12 (``top12``)      12b (``top12b``)
+==========================================  ==================  ==================
+adjustment M2 / M4 / M6                     15% / 0 / 0         5% / 0 / 0
+overflow after the first route              26                  4
+before the repair, setup / hold             -479.4 / -1.7 ps    -474.8 / -2.8 ps
+``repair_design`` buffers                   568                 573
+overflow after ``repair_design``            28                  3
+``repair_timing``: buffers, resized, hold   27, 133, 79         11, 100, 76
+overflow after the repair                   33 (30 on M6)       3 (2 on M6, 1 M7)
+after the repair, setup / hold              -0.7 / -1.5 ps      -15.6 / +9.3 ps
+==========================================  ==================  ==================
+
+Round 11, for comparison: 674, 800, -39.9 / +5.6 ps. Variant 12b was taken
+on: its report after the repair lists one gcell, at (321.5, 23.9) um, inside
+the lower tile of column 2, where no horizontal layer has a track and a net
+of the register file from the south edge turns. Its worst paths after the
+repair are the sequencer's frame count in P1 into ``ev_ready``'s register in
+P0 (-15.6 ps) and the bias header from the sequencer into the bias bank
+(-6.9 ps and less).
+
+.. image:: img/top_route_04_r12_congestion.png
+
+The variant ran with the setting given to the flow on the command line;
+commit 1ceb6af (branch ``round12``) writes it into
+``top_grt_layers.tcl`` with the comment that gives its reason, and the
+stage's hash for ``build/top12b`` was written from that commit's files, so
+that ``make`` takes the work folder on from there (``scripts/stage.py``
+hashes inputs by content, not path, since commit 4688357).
+
+Detailed route
+--------------
+
+``make top-route TOP_WORK=build/top12b`` at commit 1ceb6af, 12 threads,
+eight iterations after the first pass as before. The router's violations
+after each pass, against round 5's (which routed on from 312 overflow with
+15% held back on every layer):
+
+=========  =======  ========
+pass       round 5  round 12b
+=========  =======  ========
+0          22,538   33,479
+1          9,031    18,076
+2          7,837    16,259
+3          3,242    11,063
+4          1,967    9,622
+5          1,674    9,053
+6          1,464    8,351
+=========  =======  ========
+
+Each pass took 20 to 30 minutes. ``scripts/route_drc_summary.py`` on the
+router's report after pass 5 (``5_route_drc.rpt-5.rpt``)::
+
+    violations 9053
+    zones: P0 3, P1 5071, P2 2, P3 393, other 43, spine 3541
+    rules: Lef58EolKeepOut M4 1524, Short M3 1054, Short M2 1023, Lef58EolKeepOut M2 852, Short M4 731, ...
+    places (x from, zone): 140 P1 4135, 160 P1 936, 360 spine 904, 240 spine 792, 380 spine 488,
+      420 P3 355, 200 spine 333, 340 spine 325, 220 spine 281, 120 spine 256, 260 spine 117, ...
+
+and on round 5's final report: P1 697, spine 340, P3 184, 58 elsewhere.
+
+.. image:: img/top_route_04_r12b_drc5.png
+
+(black: a violation after pass 5, drawn by ``top_picture.py --drc``.)
+
+The violations gather where round 5's did, many times over: at the weight
+SRAM's pin edge in P1, at its top and bottom ends, where its 269 pins on M4
+(0.288 um apart) meet the densest logic of the pocket; in the spine under
+the broadcast pins of columns 1 and 2, where stage B's flops and inverters
+stand among the through traffic; and at the spy SRAM's pins in P3. The
+global router's held-back tracks had stood for room that the detailed
+router needs at exactly those places: on M4 beside the SRAM's pins, and on
+M2 to M4 in the stage B fields, where every flop's input comes down from
+the through nets and its output goes up to the tile's pins. With them given
+to the global router, it fitted the nets (3 overflow against 674) in a way
+that the detailed router could not lay out. The global route's overflow is
+therefore no measure of routability here: round 12b's setting trades
+overflow for router violations, and it is not kept for the next round.
