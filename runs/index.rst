@@ -164,3 +164,23 @@ Each run's record is beside this file.
      - 674, 800 after the repair
      - not run
      - not read
+   * - top_route_04 (round 12)
+     - 4688357
+     - adt_top
+     - global route with its repair, from round 11's tree
+     - -479.4 before the repair, -0.7 after
+     - not read
+     - -1.5 after the repair (worst of the two loaded corners)
+     - 26, 33 after the repair
+     - not run
+     - not read
+   * - top_route_04 (round 12b)
+     - 1ceb6af
+     - adt_top
+     - detailed route, eight passes
+     - -474.8 before the global route's repair, -15.6 after
+     - not read
+     - +9.3 after the global route's repair
+     - 4, 3 after the repair
+     - 8,351 router violations after six passes (see record)
+     - not read

@@ -19,9 +19,13 @@ commit 5d98df5 with the same figures (`runs/tile_route_01.rst`). The top
 by `signoff run` in full: `SIGNOFF FAIL adt_top`, with 16 checks passing
 and the misses listed in `signoff/pending` (`runs/top_route_02.rst`). Its
 detailed route left 1,270 violations along the crowded spine, and its
-timing misses by 937 ps at SS. Rounds 7 to 11 have not been routed: each
-stops at global route, where the spine still overflows at the columns' pin
-fields (`runs/top_route_03.rst`). Round 8 carries a denser power grid for
+timing misses by 937 ps at SS. Rounds 7 to 11 stopped at global route,
+where the spine overflowed at the columns' pin fields
+(`runs/top_route_03.rst`). Round 12b, from round 11's tree with fewer
+tracks held back in the global route, reached 3 overflow and was routed in
+detail, but the router left far more violations than round 5's (8,351
+after six passes), at the weight SRAM's pins and in the spine's stage B
+fields (`runs/top_route_04.rst`); that setting is not kept. Round 8 carries a denser power grid for
 the IR drop with the bumps as sources, and rounds 9 and 11 add RTL changes
 made after the freeze for the three cross-die paths that bound the timing
 at global route (commits cf66208 and 463ee59, each with bench, coverage and
@@ -50,7 +54,7 @@ RTL freeze section lists, each change with its reason.
 | top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches; shift simulation passes on round 5's routed netlist | `runs/top_route_02.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
 | top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 11 (RTL of 463ee59) after the repair at global route, its parasitics: -39.9 ps, +5.6 ps | `runs/top_route_02.rst`, `runs/top_route_03.rst` |
-| top routing | no violation | round 5: global route 312 overflow, detailed route 1,270 violations after eight iterations, 83 shorts in LVS; rounds 7, 8, 9, 11 at global route: 381, 441, 735, 674 overflow, 777, 597, 945, 800 after the repair (open) | `runs/top_route_02.rst`, `runs/top_route_03.rst` |
+| top routing | no violation | round 5: global route 312 overflow, detailed route 1,270 violations after eight iterations, 83 shorts in LVS; rounds 7, 8, 9, 11 at global route: 381, 441, 735, 674 overflow, 777, 597, 945, 800 after the repair; round 12b: 3 overflow, 8,351 router violations after six passes (open) | `runs/top_route_02.rst`, `runs/top_route_03.rst`, `runs/top_route_04.rst` |
 | top IR drop | 2.0% | round 5, the bumps as sources: 9.32% (VDD), 6.61% (VSS), worst at the SRAMs; round 8's grid not yet measured on a routed top (open) | `runs/top_route_03.rst` |
 | top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528 | `scripts/check_spine_cuts.py` |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, 16 checks pass (round 5) | `runs/tile_route_01.rst`, `runs/top_route_02.rst` |
@@ -63,13 +67,18 @@ views and abstract models, so the top's timing is an estimate.
 Every miss of the top's sign-off run is a row of `signoff/pending`, with
 its figure. In short:
 
-- Routing along the spine. The cuts at the pockets are within their budget,
-  but global route overflows at each column's pin field in the spine, worst
-  at column 1's beside P2 (round 7: 381, and 777 after its repair; about 620
-  tracks' worth of horizontal guides over 31 um against about 640 tracks).
-  Round 5's detailed route ended with 1,270 violations there, which gave
-  the DRC markers and 83 shorts in LVS. No later round has been routed in
-  detail, since none has reached global route without overflow.
+- Routing along the spine and at the SRAMs' pins. The cuts at the pockets
+  are within their budget, but with 15% of the tracks held back global
+  route overflows at each column's pin field in the spine (round 11: 674,
+  and 800 after its repair). Round 12b held back nothing on M4 and M6 and
+  5% on M2: 3 overflow, but the detailed router then left 8,351 violations
+  after six passes (round 5: 1,464), 5,071 of them at the weight SRAM's 269
+  M4 pins in P1 and 3,541 in the spine's stage B fields after five passes
+  (`runs/top_route_04.rst`). The held-back tracks stand for room that the
+  router needs there, so the setting went back to 15%. What is left to try:
+  a wider keep-out on the SRAMs' pin side (their halo is 1.08 um), and
+  stage B spread over more of the spine (the tile's 212 broadcast pins now
+  take 28 um of its 74 um spine edge).
 - Timing at the top: round 7 reached -239.0 ps setup after the repair at
   global route, on two paths that crossed most of the die in one cycle (a
   bias read from P2 to P0 and back; the batch-table write from P0 to P3).
