@@ -37,7 +37,11 @@ the last column.
        (``runs/top_route_03.rst``) puts the overflow at each column's pin
        field, worst at column 1's beside P2: about 620 tracks' worth of
        horizontal guides over its 31 um against about 640 tracks, most of
-       it nets with a load in the field and others beyond (open).
+       it nets with a load in the field and others beyond (open). Round
+       12b (``runs/top_route_04.rst``) held back no tracks on M4 and M6 and
+       5% on M2: 3 overflow, but the detailed router left 8,120 violations
+       after seven passes, in the stage B fields of the spine and at the
+       weight SRAM's pins in P1, so the held-back tracks stay (open).
    * - R2
      - Per-column chains cannot balance: P3 holds the 1,280 threshold flops
        and P0 none, about 15% apart against a 1% limit.
