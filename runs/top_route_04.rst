@@ -72,9 +72,23 @@ pass       round 5  round 12b
 4          1,967    9,622
 5          1,674    9,053
 6          1,464    8,351
+7          1,342    8,120
+8          1,280    7,595
 =========  =======  ========
 
-Each pass took 20 to 30 minutes. ``scripts/route_drc_summary.py`` on the
+The route took 3 h 58 min (round 5: 2 h 17 min at eight threads), the last
+pass 30 minutes, its last tenth about 18 minutes on one thread. After the last pass
+(``5_route_drc.rpt``)::
+
+    violations 7595
+    zones: P0 3, P1 4680, P2 1, P3 133, other 35, spine 2743
+    rules: Lef58EolKeepOut M4 1240, Short M3 927, Short M2 895, Lef58EolKeepOut M2 675, Short M4 646, ...
+    places (x from, zone): 140 P1 3863, 160 P1 817, 360 spine 748, 240 spine 512, 380 spine 354,
+      340 spine 312, 120 spine 248, 200 spine 232, 220 spine 209, 420 P3 124, 260 spine 113, ...
+
+.. image:: img/top_route_04_r12b_drc.png
+
+Earlier in the route, ``scripts/route_drc_summary.py`` on the
 router's report after pass 5 (``5_route_drc.rpt-5.rpt``)::
 
     violations 9053
@@ -102,3 +116,19 @@ to the global router, it fitted the nets (3 overflow against 674) in a way
 that the detailed router could not lay out. The global route's overflow is
 therefore no measure of routability here: round 12b's setting trades
 overflow for router violations, and it is not kept for the next round.
+
+After the route
+---------------
+
+With 7,595 violations left, the timing ECO's own detailed route would have
+started from them and taken about as long again, so round 12b went on
+without it: ``make top-final TOP_ECO=none TOP_WORK=build/top12b`` at commit
+a250741 (``flow/scripts/top_eco_none.tcl`` passes the routed database on
+unchanged). The ECO stage has still not run to its end on any database; a
+trial of its repair steps on round 12b's global-routed database with that
+stage's own guides (a scratch script: guides read back, nets renamed,
+incremental global route, ``repair_timing``, legalization, the incremental
+route's end) ran through without the stops seen on round 5's database. Its
+slack figures there are not meaningful: the router warned that parasitics
+are not estimated from read-back guides (GRT-0008), and the ECO itself
+reads extracted parasitics instead.
