@@ -132,3 +132,35 @@ route's end) ran through without the stops seen on round 5's database. Its
 slack figures there are not meaningful: the router warned that parasitics
 are not estimated from read-back guides (GRT-0008), and the ECO itself
 reads extracted parasitics instead.
+
+Sign-off checks on round 12b
+----------------------------
+
+``signoff run signoff/adt_top.toml --only slack,clocks`` on round 12b's
+routed database with the final step's renaming (``-D
+top_work=build/top12b_route``, configuration of commit 792c2c2), before the
+final step had ended::
+
+    OPEN  slack        70 of 90 items passed, 189 s
+      fail setup/func/SS: -0.2269 ns, scan_in[13] to u_control/u_reg_port/core_request$_SDFFE_PN0P_/SI;
+           369 of 15313 endpoints miss, by 19.77 ns in all
+      fail output_setup/func/SS: -0.005014 ns, u_control/u_core_reset/hold_n$_DFF_PN0_/QN to ev_ready
+      fail hold/func/SS: -0.012418 ns, u_collect/select_sequence[4]$_DFF_P_/QN to
+           u_threshold_bank/g_entry[20].threshold[3]$_DFF_P_/SI; 12 of 15252 endpoints miss
+      fail hold/func/FF: -0.001586 ns, ...; 4 of 15252 endpoints miss
+      fail hold/shift/SS: -0.049069 ns, u_control/u_reg_port/held_wdata[25]$_DFFE_PP_/QN to
+           u_control/u_regfile/window_wdata[25]$_DFF_P_/D; 62 of 15300 endpoints miss
+    FAIL  clocks       44 of 45 items passed, 373 s
+      fail pending/port_skew/*: nothing fails under the pending row adt_top:clocks:port_skew/*: remove the row
+
+Against round 5 (setup -937.3 ps, hold -245.1 ps in func and -488.4 ps in
+shift) the routed top now misses setup by 226.9 ps and hold by 49.1 ps,
+with parasitics extracted from wires that still hold the router's
+violations, shorts among them, so these figures are approximate; the SRAMs'
+views are typical only, so they are estimates as well. After the two scan
+inputs, whose budget outside shift is the event ports' (-226.9 and -215.7
+ps into the register port's scan inputs), the worst paths are the batch
+table's write from ``u_event_input`` in P0 to the clock gates of
+``u_batch_table`` in P3 (-192.9 ps and less), across the die in one cycle
+into an enable checked against the gate's early clock. The stage B flops
+now stand within the port-skew limit, and the pending row went.
