@@ -164,3 +164,23 @@ table's write from ``u_event_input`` in P0 to the clock gates of
 ``u_batch_table`` in P3 (-192.9 ps and less), across the die in one cycle
 into an enable checked against the gate's early clock. The stage B flops
 now stand within the port-skew limit, and the pending row went.
+
+``signoff run --only power,ir`` on the final database (``-D
+top_work=build/top12b``, after ``make top-final TOP_ECO=none``)::
+
+    PASS  power        5 of 5 items passed, 348 s
+    FAIL  ir           2 of 3 items passed, 651 s
+      pass drop/VDD: 1.3157 % (at most 2), 9.21 mV at clk_sram_u_control_u_centroid_u_sram (291.168, 102.87)
+      pass drop/VSS: 1.6504 % (at most 2), 11.6 mV at clkbuf_2_0__f_clk_pocket_1 (155.952, 49.68)
+      fail pending/drop/*: nothing fails under the pending row adt_top:ir:drop/*: remove the row
+
+with the bumps as sources (96 points a net) and power 55.7 mW. Round 10's
+grid (M8 and M9 straps alternating every 3.125 um; M6 pairs and M7 straps
+over the SRAMs, the weight SRAM's halved) thus holds the drop under 2% on a
+routed top: 1.32% and 1.65% against round 5's 9.32% and 6.61%. The SRAMs'
+power is what their Liberty and ``power.macro_mw`` state, so these figures
+are estimates. The pending row went. A first run on the routed database
+before the final step (``build/top12b_route``) stopped: "the current of
+clkbuf_regs_0_clk, rebuffer1968, ... and 8166 more cannot be counted, since
+their supply pins are on no supply net"; cells added after the floorplan
+get their supply connections only in the final step's ``global_connect``.
