@@ -53,9 +53,9 @@ RTL freeze section lists, each change with its reason.
 | top cells of its own | 23,000 planned (limit 39,000) | 22,886 synthesized | `runs/top_route_01.rst` |
 | top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches; shift simulation passes on round 5's routed netlist | `runs/top_route_02.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
-| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 11 (RTL of 463ee59) after the repair at global route, its parasitics: -39.9 ps, +5.6 ps | `runs/top_route_02.rst`, `runs/top_route_03.rst` |
+| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO, 7,595 router violations left, so approximate): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS | `runs/top_route_02.rst`, `runs/top_route_04.rst` |
 | top routing | no violation | round 5: global route 312 overflow, detailed route 1,270 violations after eight iterations, 83 shorts in LVS; rounds 7, 8, 9, 11 at global route: 381, 441, 735, 674 overflow, 777, 597, 945, 800 after the repair; round 12b: 3 overflow, 8,351 router violations after six passes (open) | `runs/top_route_02.rst`, `runs/top_route_03.rst`, `runs/top_route_04.rst` |
-| top IR drop | 2.0% | round 5, the bumps as sources: 9.32% (VDD), 6.61% (VSS), worst at the SRAMs; round 8's grid not yet measured on a routed top (open) | `runs/top_route_03.rst` |
+| top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS), estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst` |
 | top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528 | `scripts/check_spine_cuts.py` |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, 16 checks pass (round 5) | `runs/tile_route_01.rst`, `runs/top_route_02.rst` |
 
@@ -86,14 +86,15 @@ its figure. In short:
   ps, now on the bias header, from P1 to the bias bank in P0 and back in
   one cycle, which the RTL of round 11 registers too (commit 463ee59).
   Round 11 reached -39.9 ps setup and +5.6 ps hold after the repair at
-  global route, worst on the bias writes from P2 to P0. None of these
-  rounds has been routed.
-- The stage B flops stand up to 295 ps from the mean clock arrival of the
-  registers on the top's ports, against 47 ps (round 5).
-- IR drop: with the bumps as sources round 5 reads 9.32% (VDD) and 6.61%
-  (VSS) against 2%. Round 8's grid (a denser M8 and M9 mesh, M6 and M7
-  straps over the SRAMs) read 1.82% on VDD in a partial trial on round 5's
-  database and has not been measured on a routed top.
+  global route, worst on the bias writes from P2 to P0. Round 12b, routed
+  from round 11's tree and judged by `signoff` without the ECO, misses
+  setup by 226.9 ps (369 endpoints; the scan inputs' paths into the
+  register port outside shift, then the batch-table write from P0 to P3's
+  clock gates) and hold by 12.4 ps (func) and 49.1 ps (shift), on
+  parasitics of wires that still hold the router's violations. Its stage B
+  flops now meet the port-skew limit, and its IR drop, 1.32% (VDD) and
+  1.65% (VSS) with the bumps as sources, meets 2% (`runs/top_route_04.rst`;
+  both pending rows went).
 - Round 7's fixes for the taps in the notch rows and for the scan select
   pass where they can be checked before routing (taps, gatesim with the
   BIST run, structure and crossings on round 7's global-routed database;
