@@ -184,3 +184,17 @@ before the final step (``build/top12b_route``) stopped: "the current of
 clkbuf_regs_0_clk, rebuffer1968, ... and 8166 more cannot be counted, since
 their supply pins are on no supply net"; cells added after the floorplan
 get their supply connections only in the final step's ``global_connect``.
+
+``scripts/check_spine_cuts.py`` on round 12b's final database, with the
+budgets of commit 792c2c2 (15% held back on each cut layer)::
+
+    cut         x_um    M2    M4    M6  total  tracks  budget    use
+    P0        57.402    41    98    60    199     622     527  32.0%
+    P1       192.618   166   152    80    398     622     527  64.0%
+    P2       327.834   171   164    79    414     622     527  66.6%
+    P3       463.050   161   163    86    410     622     527  65.9%
+    check_spine_cuts: every cut within its budget
+
+(round 5: 219, 388, 370, 335). The cuts at the pockets' east edges stay
+within budget; the router's trouble lies in the stage B fields between
+them, where the same through traffic meets stage B's cells and stubs.

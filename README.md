@@ -56,7 +56,7 @@ RTL freeze section lists, each change with its reason.
 | top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO, 7,595 router violations left, so approximate): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS | `runs/top_route_02.rst`, `runs/top_route_04.rst` |
 | top routing | no violation | round 5: global route 312 overflow, detailed route 1,270 violations after eight iterations, 83 shorts in LVS; rounds 7, 8, 9, 11 at global route: 381, 441, 735, 674 overflow, 777, 597, 945, 800 after the repair; round 12b: 3 overflow, 8,351 router violations after six passes (open) | `runs/top_route_02.rst`, `runs/top_route_03.rst`, `runs/top_route_04.rst` |
 | top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS), estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst` |
-| top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528 | `scripts/check_spine_cuts.py` |
+| top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527 | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst` |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, 16 checks pass (round 5) | `runs/tile_route_01.rst`, `runs/top_route_02.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
