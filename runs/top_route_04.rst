@@ -198,3 +198,42 @@ budgets of commit 792c2c2 (15% held back on each cut layer)::
 (round 5: 219, 388, 370, 335). The cuts at the pockets' east edges stay
 within budget; the router's trouble lies in the stage B fields between
 them, where the same through traffic meets stage B's cells and stubs.
+
+The full sign-off run
+---------------------
+
+``signoff run signoff/adt_top.toml -D top_work=build/top12b`` (all checks,
+``--out build/signoff_r12b_full``), started on the final database with the
+pending file as it stood before the IR row went. Its lines as far as they
+came before this record was written:
+
+==============  ========  ==================================================
+check           result    figure
+==============  ========  ==================================================
+lock, design    pass
+bench           pass      10 of 10 runs
+coverage        pass
+gatesim         pass      10 of 10 runs on round 12b's final netlist
+size            pass
+structure       pass      the listed lockup latches
+crossings       pass      12 of 12
+placement       open      tile padding (tool)
+macros          open      bounding-box overlaps (tool)
+grid            pass
+parasitics      pass
+corners         pass
+slack           open      as above (setup -226.9 ps, hold -49.1 ps)
+clocks          pass      44 of 44, port skew among them
+electrical      open      235 pins over the slew limit at SS (0.797 ns at
+                          ``wire1051/A``, a column 1 broadcast net)
+sdc             fail      only the two pending rows of the scan ports'
+                          delays, which now find nothing to cover and went
+constrained     pass
+exceptions      pass
+power           pass      55.7 mW
+ir              fail      only the pending row, which went (1.32%, 1.65%)
+equiv           open      the tiles' 64 scan inputs (tool)
+rtl             open      the same (tool); 4 of 6,288 registers undecided
+lvs             open      164 shorts, VDD to VSS among them
+routing         open      the router's violations
+==============  ========  ==================================================
