@@ -15,9 +15,12 @@ The design is **not signed off** as a whole. The tile (`adt_tile`) is
 routed and signed off: `signoff run` in full gave `SIGNOFF PASS adt_tile`
 on the layout built at commit 296929d, run again on the configuration of
 commit 5d98df5 with the same figures (`runs/tile_route_01.rst`). The top
-(`adt_top`) has been taken once from synthesis to GDS (round 5) and judged
-by `signoff run` in full: `SIGNOFF FAIL adt_top`, with 16 checks passing
-and the misses listed in `signoff/pending` (`runs/top_route_02.rst`). Its
+(`adt_top`) has been taken from synthesis to GDS twice (rounds 5 and 12b)
+and judged by `signoff run` in full: round 5 `SIGNOFF FAIL adt_top`, with
+16 checks passing and the misses listed in `signoff/pending`
+(`runs/top_route_02.rst`); round 12b passes gatesim, clocks (port skew
+among them) and its IR drop, and misses on routing, slack, slew and LVS
+shorts (`runs/top_route_04.rst`). Its
 detailed route left 1,270 violations along the crowded spine, and its
 timing misses by 937 ps at SS. Rounds 7 to 11 stopped at global route,
 where the spine overflowed at the columns' pin fields
@@ -57,7 +60,7 @@ RTL freeze section lists, each change with its reason.
 | top routing | no violation | round 5: global route 312 overflow, detailed route 1,270 violations after eight iterations, 83 shorts in LVS; rounds 7, 8, 9, 11 at global route: 381, 441, 735, 674 overflow, 777, 597, 945, 800 after the repair; round 12b: 3 overflow, 8,351 router violations after six passes (open) | `runs/top_route_02.rst`, `runs/top_route_03.rst`, `runs/top_route_04.rst` |
 | top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS), estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst` |
 | top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527 | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, 16 checks pass (round 5) | `runs/tile_route_01.rst`, `runs/top_route_02.rst` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: see its record) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
 views and abstract models, so the top's timing is an estimate.
