@@ -213,6 +213,7 @@ check           result    figure
 lock, design    pass
 bench           pass      10 of 10 runs
 coverage        pass
+mutants         pass
 gatesim         pass      10 of 10 runs on round 12b's final netlist
 size            pass
 structure       pass      the listed lockup latches
