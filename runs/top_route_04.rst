@@ -203,9 +203,11 @@ The full sign-off run
 ---------------------
 
 ``signoff run signoff/adt_top.toml -D top_work=build/top12b`` (all checks,
-``--out build/signoff_r12b_full``), started on the final database with the
-pending file as it stood before the IR row went. Its lines as far as they
-came before this record was written:
+``--out build/signoff_r12b_full``, without ``--record``), started on the
+final database with the pending file as it stood before the IR row went;
+it ended ``SIGNOFF FAIL adt_top (not signed off): 17 passed; failed: ir,
+sdc, levels, record; open: equiv, rtl, placement, macros, routing, drc,
+lvs, slack, electrical``:
 
 ==============  ========  ==================================================
 check           result    figure
@@ -237,4 +239,15 @@ equiv           open      the tiles' 64 scan inputs (tool)
 rtl             open      the same (tool); 4 of 6,288 registers undecided
 lvs             open      164 shorts, VDD to VSS among them
 routing         open      the router's violations
+drc             open      3 of 20 items pass; in rules that stock blocks
+                          keep, M4.S.2 376, M5.S.2 104, M4.AUX.3 38, M4.S.1
+                          38 and others, at the SRAMs' pins and in the spine
+levels          fail      the tile's sign-off report predates the RTL
+                          changes after the freeze (commits cf66208,
+                          463ee59), which it counts among its inputs: the
+                          tile's run is to be repeated
+record          fail      the figures differ from those recorded for round
+                          5 in ``runs/signoff.csv`` (this run was not made
+                          with ``--record``)
+goals           pass
 ==============  ========  ==================================================
