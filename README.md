@@ -60,7 +60,7 @@ RTL freeze section lists, each change with its reason.
 | top routing | no violation | round 5: global route 312 overflow, detailed route 1,270 violations after eight iterations, 83 shorts in LVS; rounds 7, 8, 9, 11 at global route: 381, 441, 735, 674 overflow, 777, 597, 945, 800 after the repair; round 12b: 3 overflow, 8,351 router violations after six passes (open) | `runs/top_route_02.rst`, `runs/top_route_03.rst`, `runs/top_route_04.rst` |
 | top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS), estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst` |
 | top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527 | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: see its record) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
 views and abstract models, so the top's timing is an estimate.
@@ -115,6 +115,9 @@ its figure. In short:
   output also feeds the register's hold path, so the stored bit alternates
   every cycle, and the collection reads it at a fixed even distance from the
   frame end, where it comes out right. No bench run has caught it.
+- The tile's sign-off report predates the RTL changes after the freeze,
+  which it counts among its inputs, so the top's `levels` check fails
+  until the tile's `signoff run` is repeated (round 12b's full run).
 - `make signoff` from a clean checkout has not been run end to end.
 
 ## Own checks
