@@ -38,7 +38,9 @@ after the repair, setup / hold              -0.7 / -1.5 ps      -15.6 / +9.3 ps
 ==========================================  ==================  ==================
 
 Round 11, for comparison: 674, 800, -39.9 / +5.6 ps. Variant 12b was taken
-on: its report after the repair lists one gcell, at (321.5, 23.9) um, inside
+on to detailed routing with those 3 overflow left, against the project's
+practice of routing in detail only without overflow: its report after the
+repair lists one gcell, at (321.5, 23.9) um, inside
 the lower tile of column 2, where no horizontal layer has a track and a net
 of the register file from the south edge turns. Its worst paths after the
 repair are the sequencer's frame count in P1 into ``ev_ready``'s register in
@@ -46,6 +48,9 @@ P0 (-15.6 ps) and the bias header from the sequencer into the bias bank
 (-6.9 ps and less).
 
 .. image:: img/top_route_04_r12_congestion.png
+
+(the one overflowed gcell in magenta below P2; the red marks along the
+spine are stage B's fixed cells, not overflow.)
 
 The variant ran with the setting given to the flow on the command line;
 commit 1ceb6af (branch ``round12``) writes it into
