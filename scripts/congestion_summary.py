@@ -6,23 +6,40 @@ import sys
 
 
 Entry = collections.namedtuple("Entry", "kind capacity usage overflow box nets")
+Marker = collections.namedtuple("Marker", "text kind box layer nets")
+
+CONGESTION_BOX = r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)"
+
+
+def read_markers(path, tool, box_pattern):
+    """The entries of a router's marker report (global route's congestion,
+    detailed route's DRC), each with its text, its first line, its box in um
+    and the layer if box_pattern takes a fifth group, and its nets. Stops on
+    a report without entries or with an entry whose box does not read."""
+    entries = open(path).read().split("violation type: ")[1:]
+    if not entries:
+        sys.exit(f"{tool}: no entries in {path}")
+    markers = []
+    for entry in entries:
+        box = re.search(box_pattern, entry)
+        if not box:
+            sys.exit(f"{tool}: cannot read entry: {entry[:200]}")
+        groups = box.groups()
+        markers.append(Marker(entry, entry.split("\n", 1)[0].strip(), tuple(float(v) for v in groups[:4]),
+                              groups[4] if len(groups) > 4 else None, re.findall(r"net:(\S+)", entry)))
+    return markers
 
 
 def read_congestion(path, tool):
     """The overflowed cells of a global-route congestion report, each with
     its direction (H or V), figures, box in um and nets. Stops on a report
     without entries or with an entry that does not read."""
-    entries = open(path).read().split("violation type: ")[1:]
-    if not entries:
-        sys.exit(f"{tool}: no entries in {path}")
     cells = []
-    for entry in entries:
-        usage = re.search(r"capacity:(\d+) usage:(\d+) overflow:(\d+)", entry)
-        box = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", entry)
-        if not usage or not box:
-            sys.exit(f"{tool}: cannot read entry: {entry[:200]}")
-        cells.append(Entry(entry[0], *map(int, usage.groups()), tuple(map(float, box.groups())),
-                           re.findall(r"net:(\S+)", entry)))
+    for marker in read_markers(path, tool, CONGESTION_BOX):
+        usage = re.search(r"capacity:(\d+) usage:(\d+) overflow:(\d+)", marker.text)
+        if not usage:
+            sys.exit(f"{tool}: cannot read entry: {marker.text[:200]}")
+        cells.append(Entry(marker.text[0], *map(int, usage.groups()), marker.box, marker.nets))
     return cells
 
 

@@ -5,10 +5,14 @@ the die, from the router's DRC report (5_route_drc.rpt and its per-iteration
 copies)."""
 import argparse
 import collections
-import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from congestion_summary import read_markers  # noqa: E402
 
 Violation = collections.namedtuple("Violation", "rule layer box nets")
+DRC_BOX = r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)"
 
 # The floorplan as built (flow/scripts/top_geometry.tcl; read off round 12's
 # database): the spine between the tile rows, and each pocket's span, the
@@ -22,18 +26,7 @@ def read_route_drc(path, tool):
     """The violations of a detailed-route DRC report, each with its rule,
     layer, box in um and nets. Stops on a report without entries or with an
     entry that does not read."""
-    entries = open(path).read().split("violation type: ")[1:]
-    if not entries:
-        sys.exit(f"{tool}: no entries in {path}")
-    violations = []
-    for entry in entries:
-        box = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", entry)
-        if not box:
-            sys.exit(f"{tool}: cannot read entry: {entry[:200]}")
-        violations.append(Violation(entry.split("\n", 1)[0].strip(), box.group(5),
-                                    tuple(float(v) for v in box.groups()[:4]),
-                                    re.findall(r"net:(\S+)", entry)))
-    return violations
+    return [Violation(m.kind, m.layer, m.box, m.nets) for m in read_markers(path, tool, DRC_BOX)]
 
 
 def zone(x, y):
