@@ -12,15 +12,16 @@ set_routing_layers -signal M2-M8 -clock M4-M7
 set ::top_grt_adjustment 0.15
 set_global_routing_layer_adjustment M2-M7 $::top_grt_adjustment
 # The tiles own M1 to M6, so the horizontal layers matter only in the spine
-# and the pockets. Round 12b held back nothing on M4 and M6 and 5% on M2:
-# the global route then fitted the nets (3 overflow against round 11's 800),
-# but the detailed router could not lay them out (9,053 violations after
-# five passes against round 5's 1,674), at the weight SRAM's M4 pins in P1
-# and in the spine's stage B fields, where the held-back tracks had stood
-# for room it needs (runs/top_route_04.rst). The cut layers keep 15%.
-# The spine cut reports (top_spine_cuts.tcl, check_spine_cuts.py) read their
-# budgets from this line.
-set ::top_grt_adjustments {M2 0.15 M4 0.15 M6 0.15}
+# and the pockets. With 15% held back on each, round 11 overflowed 674 times
+# after the first route (M2 281, M4 152, M6 226), at the columns' pin fields
+# in the spine. Round 12, with nothing held back on M4 and M6, overflowed 26
+# times (M2 none, M6 24): the through traffic moved up and left M2's reserve
+# for the cells' pins. Round 12b held back only 5% on M2 as well (3
+# overflow), and its detailed route left 2,743 violations in the spine's
+# stage B fields, on M2 to M4 around the cells' pins; its 4,680 at the
+# weight SRAM came from the placement (top_gpl_l.tcl). M2 keeps its 15%,
+# M4 and M6 keep none (runs/top_route_04.rst, runs/top_route_05.rst).
+set ::top_grt_adjustments {M2 0.15 M4 0 M6 0}
 dict for {layer adjustment} $::top_grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
