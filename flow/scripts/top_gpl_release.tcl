@@ -8,9 +8,8 @@ foreach inst [$group getInsts] {
 }
 odb::dbGroup_destroy $group
 
-# The blockages over the fences' stretches without rows go, since only the
-# global placer needed them (top_gpl_l.tcl).
-foreach blockage $::top_gpl_blockages {
-  odb::dbBlockage_destroy $blockage
+# The SRAMs leave their fences' groups again (top_gpl_l.tcl).
+foreach inst $::top_gpl_srams {
+  [$inst getGroup] removeInst $inst
 }
-utl::info FLW 994 "top global placement: [llength $::top_gpl_blockages] blockages removed"
+utl::info FLW 994 "top global placement: [llength $::top_gpl_srams] SRAMs left their fences"
