@@ -99,6 +99,13 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk] ;# no hold 
 
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] ;# one core period across the handshake synchronizers
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk] ;# no hold check between asynchronous clocks
+# Chains that start on a register-port register make each scan input a
+# crossing from clk to reg_clk. With scan_en held at 0 here, no scan input
+# is captured, so such a path takes reg_clk's period as its bound, not the
+# core period of the handshakes. The input delay counts clk's latency at
+# its reference register, which -ignore_clock_latency leaves in: under the
+# core period, a path of 62 ps of wire missed by 227 ps at SS (round 12b).
+set_max_delay $reg_clk_period -ignore_clock_latency -from $scan_inputs -to [get_clocks reg_clk] ;# scan inputs into register-port registers, not captured in this mode
 
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] ;# one core period across the handshake synchronizers
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk] ;# no hold check between asynchronous clocks
