@@ -123,3 +123,15 @@ Not done
 
       PASS  record       16 of 16 items passed, 0 s
       SIGNOFF PASS adt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+- The RTL changes after the freeze (commits cf66208 and 463ee59, in the
+  top's modules and the package) count among the inputs of the tile's
+  sign-off report, so the top's ``levels`` check failed on round 12b until
+  the tile's run was repeated. ``signoff run signoff/adt_tile.toml`` on the
+  same layout, with the RTL of 463ee59 and signoff 1.6d, passed again with
+  the same figures::
+
+      PASS  equiv        5 of 5 items passed, 124 s
+      PASS  rtl          5 of 5 items passed, 277 s
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF PASS adt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults

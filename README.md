@@ -111,13 +111,15 @@ its figure. In short:
   simulation stands in). These rows start with 'tool:'; each was tried again
   with signoff 1.6d and failed the same way.
 - One mutant survives at the top (`adt_batch_table.sv`, `collect_valid[3]`
-  inverted). We read the code and did not simulate this: the inverted
+  inverted). The code was read and this was not simulated: the inverted
   output also feeds the register's hold path, so the stored bit alternates
   every cycle, and the collection reads it at a fixed even distance from the
   frame end, where it comes out right. No bench run has caught it.
-- The tile's sign-off report predates the RTL changes after the freeze,
-  which it counts among its inputs, so the top's `levels` check fails
-  until the tile's `signoff run` is repeated (round 12b's full run).
+- The top's `levels` check failed in round 12b's full run because the
+  tile's sign-off report predated the RTL changes after the freeze, which
+  it counts among its inputs. The tile's `signoff run` was repeated on the
+  same layout with the RTL of 463ee59: `SIGNOFF PASS adt_tile`, 27 passed,
+  its figures equal to those recorded (`runs/tile_route_01.rst`).
 - `make signoff` from a clean checkout has not been run end to end.
 
 ## Own checks
