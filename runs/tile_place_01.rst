@@ -13,7 +13,7 @@ placement parasitics, 5% derates and 28 ps of setup uncertainty. The RTL had
 Synthesis settings
 ------------------
 
-We first kept the hierarchy (``SYNTH_HIERARCHICAL=1``,
+The hierarchy was kept first (``SYNTH_HIERARCHICAL=1``,
 ``SYNTH_MINIMUM_KEEP_SIZE=0``). To choose, one copy of the RTL was placed with
 each setting on the same floorplan. Flat synthesis was better on every count,
 so the flow now synthesizes flat. ``-noabc`` placed within 0.1 ps of the stock
@@ -116,7 +116,7 @@ Not done
 
 - No clock tree, routing or parasitic extraction. Hold was repaired only at
   SS with ideal clocks (three buffers).
-- In ``shift`` our timing session left 4,986 endpoints unconstrained, the
+- In ``shift`` the project's own timing session left 4,986 endpoints unconstrained, the
   registers behind clock gates, because OpenSTA passes no edge through an ICG
   whose SE is held at 1. Sign-off times them by its own means, and the flow
   SDC leaves ``scan_en`` free so that the flow times them too.

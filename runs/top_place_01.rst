@@ -16,7 +16,7 @@ clock tree, routing and IR drop were not run.
 How the tools treat the L
 -------------------------
 
-The plan asks what each tool does with the tile's L (R14). We found:
+The plan asks what each tool does with the tile's L (R14). What was found:
 
 =====================  ==============================================  ===========================================
 tool                   what it does with the L                         what the flow does

@@ -33,7 +33,7 @@ south end of P2 with the register file.
 Why global route overflowed
 ---------------------------
 
-We read the router's capacity per gcell and layer from the database
+The router's capacity per gcell and layer was read from the database
 (``dbGCellGrid``) on the first round's placement. Over every tile, M7 showed
 no free track, while in the pockets it was a third used. The global router
 blocks a macro's obstructions on the layer above them as well when that layer
