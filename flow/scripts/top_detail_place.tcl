@@ -280,7 +280,7 @@ foreach group [$block getGroups] {
       }
     }
     if {$best eq {}} {
-      utl::error FLW 1146 "top detail place: fence [$group getName] has no row for [$inst getName]"
+      utl::error FLW 1159 "top detail place: fence [$group getName] has no row for [$inst getName]"
     }
     lassign $best distance x y
     $inst setLocation $x $y
@@ -289,7 +289,7 @@ foreach group [$block getGroups] {
     set onto_rows_max [expr {max($onto_rows_max, $distance)}]
   }
 }
-utl::info FLW 1147 [format "top detail place: %d fenced cells moved onto a row of their region, %.1f um in all, at most %.1f um" \
+utl::info FLW 1160 [format "top detail place: %d fenced cells moved onto a row of their region, %.1f um in all, at most %.1f um" \
   $onto_rows [expr {double($onto_rows_sum) / $dbu}] [expr {double($onto_rows_max) / $dbu}]]
 
 # LEGALIZATION
