@@ -4,7 +4,7 @@ set die [$block getDieArea]
 
 # The layers alternate between M3 and M5 from one pin to the next. A slot of
 # 0.144 um is four M3 tracks and three M5 tracks, so every pin lies on a track
-# of its own layer and pins of one layer are 0.288 um apart.
+# of its own layer and pins of one layer are at least 0.288 um apart.
 set slot 0.144
 set m3_offset 0.009
 set m5_offset 0.012
@@ -54,22 +54,26 @@ if {$pin_count != [llength [$block getBTerms]]} {
 }
 
 # SPREAD
-# The pins start one slot east of the notch corner and end a slot short of the
-# east corner. What is left of the edge is shared out as equal gaps between
-# groups, in whole slots.
+# The pins start one slot east of the notch corner and end a slot short of
+# the east corner, spread evenly over that edge in the groups' order, one
+# or two slots apart. Packed one slot apart with the gaps between groups, the
+# 212 broadcast pins took 28 um of the 74 um edge, and in the top's spine
+# the stage B registers under them, their stubs and the traffic through
+# the spine met in that stretch: 2,743 of round 12b's detailed-route
+# violations lay in those fields, on M2 to M4 around the cells' pins.
 set first_slot [expr {int(ceil(($notch_width - $m3_offset) / $slot)) + 1}]
 set last_slot [expr {int(floor(($die_width - $m3_offset) / $slot)) - 1}]
-set free_slots [expr {$last_slot - $first_slot + 1 - $pin_count}]
-if {$free_slots < 0} {
-  utl::error FLW 913 "tile pins: $pin_count pins need [expr {-$free_slots}] more slots on the south edge"
+set span [expr {$last_slot - $first_slot}]
+if {$span + 1 < $pin_count} {
+  utl::error FLW 913 "tile pins: $pin_count pins need [expr {$pin_count - $span - 1}] more slots on the south edge"
 }
-set gap [expr {$free_slots / ([dict size $group_pins] - 1)}]
 
 # PLACE
-set index $first_slot
+set pin_index 0
 set layer_turn 0
 foreach {group pins} $group_pins {
   foreach pin $pins {
+    set index [expr {$first_slot + ($pin_index * $span) / ($pin_count - 1)}]
     set x [expr {$m3_offset + $index * $slot}]
     if {$layer_turn == 0} {
       place_pin -pin_name $pin -layer M3 -location [list $x 0] -pin_size [list 0.018 $pin_length] -force_to_die_boundary
@@ -78,8 +82,7 @@ foreach {group pins} $group_pins {
         -pin_size [list 0.024 $pin_length] -force_to_die_boundary
     }
     set layer_turn [expr {1 - $layer_turn}]
-    incr index
+    incr pin_index
   }
-  incr index $gap
 }
-utl::info FLW 914 "tile pins: $pin_count pins on the south edge, $gap free slots between groups"
+utl::info FLW 914 [format "tile pins: %d pins on the south edge, %.3f um apart on average" $pin_count [expr {$span * $slot / ($pin_count - 1)}]]
