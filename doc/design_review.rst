@@ -250,5 +250,10 @@ the last column.
        The next worst, the bias header from P1 to P0 and back (-213.8 ps),
        is registered in P0 the same way (RTL of round 11), with every bench
        run computing with the biases. Round 11's global route: -39.9 ps
-       after its repair, none of the three among the worst (open until a
-       round is routed).
+       after its repair, none of the three among the worst. Round 12b,
+       routed: the batch-table write missed by 192.9 ps at sign-off, and
+       round 13's global route by 94.7 ps, since the table's clock gates
+       check the enable against a clock 240 ps ahead of the registers'. The
+       table now registers the write in P3 before the gates (RTL after the
+       freeze, bench, coverage and mutants passing; open until a round with
+       it is routed).

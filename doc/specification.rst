@@ -658,3 +658,13 @@ Changes after the freeze, each with its reason:
   Reason: round 9's global-route timing report (``runs/top_route_03.rst``),
   whose worst path ran from the sequencer's tag in P1 through the bias
   bank's header multiplexer in P0 and back to stage A (-213.8 ps).
+- The batch table registers the write where it stands, in P3, before its
+  slot selects a clock gate, so the write lands at frame cycle
+  LAST_START + 2 at the latest, still before the frame end, and the table
+  counts as busy while it is on its way. Reason: round 13's global-route
+  timing report (``5_1_grt_paths_after_repair.rpt``,
+  ``runs/top_route_05.rst``), whose worst paths ran from the event input's
+  slot register in P0 to the batch table's clock gates (-94.7 ps), with
+  420 ps of wire and the gates' enable checked against a clock 240 ps
+  ahead of the registers'; round 12b's routed top missed on the same path
+  by 192.9 ps at sign-off.

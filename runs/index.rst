@@ -182,5 +182,5 @@ Each run's record is beside this file.
      - not read
      - +9.3 after the global route's repair
      - 4, 3 after the repair
-     - 8,351 router violations after six passes (see record)
+     - 7,595 router violations after eight passes; sign-off's drc open (see record)
      - not read

@@ -32,6 +32,31 @@ module adt_batch_table
   logic [SLOTS-1:0][4:0]    compute_sequence;
   logic [SLOTS-1:0][4:0]    collect_sequence;
   logic                     rotate_clk;
+  logic                     write_q;
+  logic [2:0]               write_slot_q;
+  logic [9:0]               write_stamp_q;
+  logic [4:0]               write_sequence_q;
+
+  // WRITE REGISTERS
+  // The write comes from the event input in P0, across the die, and its slot
+  // selects a clock gate here, whose clock runs ahead of the registers'. In
+  // round 13's global route that path missed setup by 94.7 ps, with 420 ps
+  // of wire and an enable checked 240 ps early. The write is registered here
+  // first, so it lands at frame cycle LAST_START + 2 at the latest, still
+  // before the frame end that rotates the table.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+    end else begin
+      write_q <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_slot_q     <= write_slot;
+    write_stamp_q    <= write_stamp;
+    write_sequence_q <= write_sequence;
+  end
 
   // VALID BITS
   always_ff @(posedge clk) begin
@@ -43,8 +68,8 @@ module adt_batch_table
       fill_valid    <= '0;
       compute_valid <= fill_valid;
       collect_valid <= compute_valid;
-    end else if (write) begin
-      fill_valid[write_slot] <= 1'b1;
+    end else if (write_q) begin
+      fill_valid[write_slot_q] <= 1'b1;
     end
   end
 
@@ -71,7 +96,7 @@ module adt_batch_table
     logic       slot_write;
     logic       slot_clk;
 
-    assign slot_write = write && write_slot == 3'(s);
+    assign slot_write = write_q && write_slot_q == 3'(s);
 
     adt_clock_gate u_gate (
       .clk         (clk),
@@ -81,8 +106,8 @@ module adt_batch_table
     );
 
     always_ff @(posedge slot_clk) begin
-      stamp           <= write_stamp;
-      sequence_number <= write_sequence;
+      stamp           <= write_stamp_q;
+      sequence_number <= write_sequence_q;
     end
 
     assign fill_stamp[s]    = stamp;
@@ -94,6 +119,6 @@ module adt_batch_table
   assign read_stamp    = collect_stamp[read_slot];
   assign read_sequence = collect_sequence[read_slot];
 
-  assign busy = |fill_valid | |compute_valid;
+  assign busy = write_q | |fill_valid | |compute_valid;
 
 endmodule
