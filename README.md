@@ -112,7 +112,7 @@ its figure. In short:
   with signoff 1.6d and failed the same way.
 - One mutant survived at the top in the runs on the RTL of cf66208
   (`adt_batch_table.sv`, `collect_valid[3]` inverted). The RTL of commit
-  d7f0d4b changes that module, the draw changed with it, and all 30 of the
+  0767181 changes that module, the draw changed with it, and all 30 of the
   new draw were caught; the weakness of the bench that the old mutant showed
   has not been mended. The code was read and this was not simulated: the inverted
   output also feeds the register's hold path, so the stored bit alternates
