@@ -60,3 +60,8 @@ export TILE_FLOW_SDC = $(SDC_FILE)
 # after routing for the shift paths between tile and top trees. The top adds
 # its own 4 to 6 ps.
 export HOLD_SLACK_MARGIN = 10
+
+# Setup is repaired to 10 ps. With no margin, the re-pinned tile routed to
+# -4.5 ps at SS (three endpoints in the MAC array, from the tag register),
+# and a tile's paths read a few ps worse in flat timing than alone.
+export SETUP_SLACK_MARGIN = 10

@@ -16,7 +16,14 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Straps
 # A VDD and VSS pair every 5.4 um (20 rows) on M5 and M6 feeds each rail at
 # least every 5.4 um along its length.
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 pairs are offset so that one stands at x = 57.3 to 57.7 um, just
+# inside the first site east of the notch (57.186 um): with an offset of 0.3
+# the pair at 55.3 um fell into the notch, so the rows beside it were fed
+# from 60.7 um only, and the re-pinned tile's clock buffers at the notch
+# corner, (57.7, 30.5), dropped 0.419% (VDD) and 0.442% (VSS) against the
+# limit of 0.4%. The ends are then 2.2 um (west) and 1.1 um (east) from the
+# core's edges, against 0.2 and 3.2 um before.
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid tile -layers {M1 M2}
