@@ -184,3 +184,13 @@ Each run's record is beside this file.
      - 4, 3 after the repair
      - 7,595 router violations after eight passes; sign-off's drc open (see record)
      - not read
+   * - top_route_05 (round 13)
+     - 7f5bc29
+     - adt_top
+     - global route with its repair; detailed route running (see record)
+     - -678.9 before the repair, -94.7 after
+     - not read
+     - +4.5 after the global route's repair
+     - 95, 190 after the repair
+     - 11,783 router violations after pass 1 (see record)
+     - not read
