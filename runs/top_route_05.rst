@@ -135,30 +135,26 @@ repair. It was tried on a copy of round 12b's routed database
 (``build/eco_r12b_trial``) with scratch copies of the script that stop
 before the detailed route:
 
-============================================  =========================================
-trial                                         result
-============================================  =========================================
-as committed: the global-route stage's        repair stopped at its 31st iteration:
-guides read back, then ``global_route``       ``[ERROR RSZ-0074] Failed to build tree
-``-start_incremental``                        from global routes for pin
-                                              'u_bias_bank/wire462/Y' and net
-                                              'u_bias_bank/net461' ...: found route
-                                              to 2 pins, expected 6``
-a fresh ``global_route`` of the whole         RSZ-0074 at the 94th iteration, on
-database in place of the guides               ``u_bias_bank/_1682_`` (1 of 10 pins)
-guides, and ``estimate_parasitics``           RSZ-0074 at the 31st iteration, as the
-``-placement`` before the SPEF is read        first
-again
-no global route before the repair             crash in the first iteration
-                                              (``grt::GlobalRouter::getPinGridPositions``
-                                              from ``makeBufferedNetGroute``)
-a fresh ``global_route``, then                ran through: setup -192.9 to -18.1 ps,
-``estimate_parasitics -global_routing``       hold -12.4 to -4.8 ps, 378 cells added,
-and the SPEF read over it                     1,827 nets to route again
-as the last, with a hold repair under the     ran through: hold -49.1 ps before the
-shift mode's checks between clk and reg_clk   extra repair, +10.0 after; 631 cells
-                                              added, 2,380 nets to route again
-============================================  =========================================
+- As committed (the global-route stage's guides read back, then
+  ``global_route -start_incremental``): the repair stopped at its 31st
+  iteration with ``[ERROR RSZ-0074] Failed to build tree from global
+  routes for pin 'u_bias_bank/wire462/Y' and net 'u_bias_bank/net461' ...:
+  found route to 2 pins, expected 6``.
+- A fresh ``global_route`` of the whole database in place of the guides:
+  RSZ-0074 at the 94th iteration, on ``u_bias_bank/_1682_`` (1 of 10
+  pins).
+- The guides, and ``estimate_parasitics -placement`` before the SPEF is
+  read again: RSZ-0074 at the 31st iteration, as the first.
+- No global route before the repair: a crash in the first iteration
+  (``grt::GlobalRouter::getPinGridPositions`` from
+  ``makeBufferedNetGroute``).
+- A fresh ``global_route``, then ``estimate_parasitics -global_routing``
+  and the SPEF read over it: the repair ran through, setup -192.9 to
+  -18.1 ps, hold -12.4 to -4.8 ps, 378 cells added, 1,827 nets to route
+  again.
+- As the last, with a hold repair under the shift mode's checks between
+  clk and reg_clk: hold -49.1 ps before that repair and +10.0 ps after,
+  631 cells added, 2,380 nets to route again.
 
 With the extracted parasitics alone, the resizer builds the trees of the
 nets that it changes from global routes that it then no longer keeps in
