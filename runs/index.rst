@@ -187,10 +187,10 @@ Each run's record is beside this file.
    * - top_route_05 (round 13)
      - 7f5bc29
      - adt_top
-     - global route with its repair; detailed route running (see record)
+     - detailed route, eight passes
      - -678.9 before the repair, -94.7 after
      - not read
      - +4.5 after the global route's repair
      - 95, 190 after the repair
-     - 11,783 router violations after pass 1 (see record)
+     - 5,037 router violations after eight passes (see record)
      - not read

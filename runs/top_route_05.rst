@@ -123,9 +123,36 @@ pass       round 5  round 12b  round 13
 =========  =======  =========  ========
 0          22,538   33,479     26,233
 1          9,031    18,076     11,783
+2          7,837    16,259     10,316
+3          3,242    11,063     6,476
+4          1,967    9,622      5,989
+5          1,674    9,053      5,478
+6          1,464    8,351      5,258
+7          1,342    8,120      5,078
+8          1,280    7,595      5,037
 =========  =======  =========  ========
 
-The route was still running when this part of the record was written.
+The route took 3 h 4 min (24.2 GB at most). After the last pass
+(``scripts/route_drc_summary.py`` on ``5_route_drc.rpt``)::
+
+    violations 5037
+    zones: P1 3, P2 1, P3 8, other 41, spine 4984
+    rules: Lef58EolKeepOut M4 858, Short M2 619, Short M4 570, Short M3 505, Lef58EolKeepOut M2 378, ...
+    places (x from, zone): 240 spine 2741, 260 spine 1191, 380 spine 308, 120 spine 277, 360 spine 108,
+      340 spine 100, 200 spine 85, 220 spine 85, 460 spine 61, 180 spine 16, ...
+
+and after pass 5: P1 19, P3 25, spine 5,385. The weight SRAM's pin edge,
+with 4,680 of round 12b's violations and 697 of round 5's, is clean but
+for three, and the spy SRAM's for all but eight: the pockets' placement
+was the cause there. What is left lies in the spine, 3,932 of it in
+column 1's stage B field (x 240 to 280 um), where the global route's
+repair had left its overflow, and the rest in the other columns' fields.
+The spine's through traffic and stage B's registers and stubs meet in the
+28 um under each column's broadcast pins.
+
+.. image:: img/top_route_05_r13_drc.png
+
+(black: a violation after the last pass.)
 
 The timing ECO, tried on round 12b
 ----------------------------------
