@@ -194,3 +194,13 @@ Each run's record is beside this file.
      - 95, 190 after the repair
      - 5,037 router violations after eight passes (see record)
      - not read
+   * - top_route_06 (round 14, branch tile-pins)
+     - adab2e1
+     - adt_top
+     - global route with its repair; detailed route started (see record)
+     - -607.6 before the repair, -4.1 after
+     - not read
+     - +10.0 after the global route's repair
+     - 12, 13 after the repair
+     - not yet
+     - not read

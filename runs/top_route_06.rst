@@ -1,0 +1,76 @@
+Top route 06: the tile's pins spread, round 14
+==============================================
+
+Round 13 (``runs/top_route_05.rst``) left 4,984 of its 5,037 detailed-route
+violations in the spine, 3,932 of them in column 1's stage B field, where
+its global route had overflowed after the repair. In each column the tile's
+212 broadcast pins, packed one slot (0.144 um) apart, took 28 um of the
+tile's 74 um spine-facing edge, so stage B's registers, their output
+inverters and their stubs up and down to the pins stood in that stretch of
+the spine, with the whole broadcast and event bus running through it.
+
+Round 14 tries the tile with its pins spread evenly over the edge. It runs
+on the branch ``tile-pins`` in a build folder of its own
+(``build_tp``), so that the signed-off tile of the main line stays as it is.
+
+The tile, re-pinned
+-------------------
+
+``flow/tile/pins.tcl`` (branch ``tile-pins``, commit 286a65c) places the
+328 signal pins in the same order, clock first at the notch corner, spread
+over the edge one or two slots apart, 0.224 um on average; pins of one
+layer stay at least 0.288 um apart. The floorplan check passes
+(``scripts/check_floorplan.tcl``: 330 ports on the south edge on M3 and M5,
+utilization 58.0%). ``make tile-views`` at 8 threads, beside round 13's
+detailed route: the tile's detailed route went 8,138, 886, 514, 10, 0 in 2
+h 3 min on the shared machine. ``signoff run signoff/adt_tile.toml`` on it::
+
+    FAIL  slack        43 of 45 items passed, 137 s
+      fail setup/func/SS: -0.004489 ns (at least 0), tag[8]$_SDFF_PN0_/QN to
+           u_mac_array.g_lane[12].u_lane.feature[6]$_DFF_P_/D; 3 of 8117 endpoints miss
+    FAIL  ir           0 of 2 items passed, 1418 s
+      fail drop/VDD: 0.41929 % (at most 0.4), 2.93 mV at clkbuf_2_1__f_clk_regs (57.726, 30.51)
+      fail drop/VSS: 0.44157 % (at most 0.4), 3.09 mV at clkload4 (57.564, 30.24)
+    FAIL  record       15 of 16 items passed, 0 s
+      fail wire_length_um: 1.1197e+05, recorded as 1.1569e+05 (within 2.31e+03)
+    SIGNOFF FAIL adt_tile (not signed off): 24 passed; failed: ir, slack, record
+
+against the main line's tile: setup +0.9 ps, drop 0.24% and 0.27%. The
+re-pinned tile misses setup inside the tile by 4.5 ps, on three endpoints
+from the tag's port register, and its drop by 0.02 to 0.04 points, at clock
+buffers by the notch corner; its record differs, as a new layout's must.
+These are left for the tile's own round; the top below uses its views.
+
+Round 14 at global route
+------------------------
+
+``make top-grt TOP_WORK=build_tp/top14`` on the branch at commit adab2e1
+(the main line of commit b04a250 merged, so with the pockets' placement of
+round 13 and the batch table's write register of commit 0767181), from
+synthesis, with the re-pinned tile's views. Stage B now stands under the
+pins over the whole edge (2,264 registers in 97 spine rows, 0.01 um from
+their pins on average):
+
+=======================================  ==============  ==============
+global route                             round 13        round 14
+=======================================  ==============  ==============
+after the tree, setup / hold (ps)        +0.5 / +8.6     -2.0 / +7.5
+overflow after the first route           95              12
+before the repair, setup / hold (ps)     -678.9 / -62.3  -607.6 / -19.3
+overflow after ``repair_design``         92              12
+overflow after the repair                190             13
+after the repair, setup / hold (ps)      -94.7 / +4.5    -4.1 / +10.0
+=======================================  ==============  ==============
+
+``repair_timing`` reached +0.04 ps before the hold repair (133 buffers)
+and legalization left -4.1 ps. The overflow after the repair lies in 11
+gcells (``scripts/congestion_summary.py``): seven where no horizontal
+track exists (six at the die's south margin under columns 1 and 2, one in
+P1), two horizontal in the spine inside P3 and two vertical in P1; none in
+a stage B field.
+
+.. image:: img/top_route_06_r14_congestion.png
+
+Round 14's detailed route was started on the branch at 12 threads, since
+its global route met the project's bar (13 overflow, seven of them where no
+track exists, and -4.1 ps); it had not ended when this record was written.
