@@ -13,28 +13,25 @@ IEEE 1149.1 TAP.
 
 The design is **not signed off** as a whole. The tile (`adt_tile`) is
 routed and signed off: `signoff run` in full gave `SIGNOFF PASS adt_tile`
-on the layout built at commit 296929d, run again on the configuration of
-commit 5d98df5 with the same figures (`runs/tile_route_01.rst`). The top
-(`adt_top`) has been taken from synthesis to GDS twice (rounds 5 and 12b)
-and judged by `signoff run` in full: round 5 `SIGNOFF FAIL adt_top`, with
-16 checks passing and the misses listed in `signoff/pending`
-(`runs/top_route_02.rst`); round 12b passes gatesim, clocks (port skew
-among them) and its IR drop, and misses on routing, slack, slew and LVS
-shorts (`runs/top_route_04.rst`). Its
-detailed route left 1,270 violations along the crowded spine, and its
-timing misses by 937 ps at SS. Rounds 7 to 11 stopped at global route,
-where the spine overflowed at the columns' pin fields
-(`runs/top_route_03.rst`). Round 12b, from round 11's tree with fewer
-tracks held back in the global route, reached 3 overflow and was routed in
-detail, but the router left far more violations than round 5's (8,351
-after six passes), at the weight SRAM's pins and in the spine's stage B
-fields (`runs/top_route_04.rst`); that setting is not kept. Round 8 carries a denser power grid for
-the IR drop with the bumps as sources, and rounds 9 and 11 add RTL changes
-made after the freeze for the three cross-die paths that bound the timing
-at global route (commits cf66208 and 463ee59, each with bench, coverage and
-mutants passing). The RTL was
-frozen at commit 5d98df5 and has changed since only as the specification's
-RTL freeze section lists, each change with its reason.
+on the layout built at commit 296929d, and again on the same layout with
+the RTL of 463ee59 (`runs/tile_route_01.rst`). The top (`adt_top`) has
+been taken from synthesis to GDS three times (rounds 5, 12b and 13) and
+judged by `signoff run` in full, each `SIGNOFF FAIL adt_top` with the
+misses listed in `signoff/pending`. Round 13 (`runs/top_route_05.rst`)
+mends the pockets' placement: the global placer had spread P1's and P3's
+cells over their SRAMs, and the legalizer then packed them at the weight
+SRAM's pin edge's ends, where round 12b's detailed route left 4,680 of its
+7,595 violations. Round 13's route left 5,037, three of them at the weight
+SRAM and 4,984 in the spine's stage B fields, 3,932 of those in column 1's
+field, where its global route still overflowed. Round 14
+(`runs/top_route_06.rst`) tries a tile with its pins spread over its whole
+spine-facing edge, on the branch `tile-pins`: its global route overflows 13
+times, none in a stage B field, at -4.1 ps setup and +10.0 ps hold, and its
+detailed route had started when this was written; that tile misses its own
+sign-off by 4.5 ps of setup and 0.04 points of drop. The RTL was frozen at
+commit 5d98df5 and has changed since only as the specification's RTL freeze
+section lists, each change with its reason (commits cf66208, 463ee59 and
+0767181, each with bench, coverage and mutants passing).
 
 ## Targets and results
 
@@ -56,11 +53,11 @@ RTL freeze section lists, each change with its reason.
 | top cells of its own | 23,000 planned (limit 39,000) | 22,886 synthesized | `runs/top_route_01.rst` |
 | top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches; shift simulation passes on round 5's routed netlist | `runs/top_route_02.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
-| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO, 7,595 router violations left, so approximate): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS | `runs/top_route_02.rst`, `runs/top_route_04.rst` |
-| top routing | no violation | round 5: global route 312 overflow, detailed route 1,270 violations after eight iterations, 83 shorts in LVS; rounds 7, 8, 9, 11 at global route: 381, 441, 735, 674 overflow, 777, 597, 945, 800 after the repair; round 12b: 3 overflow, 8,351 router violations after six passes (open) | `runs/top_route_02.rst`, `runs/top_route_03.rst`, `runs/top_route_04.rst` |
+| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps | `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_06.rst` |
+| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, detailed route running (open) | `runs/top_route_02.rst` to `runs/top_route_06.rst` |
 | top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS), estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst` |
-| top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527 | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst` |
+| top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527; round 13 routed: 211, 436, 410, 405 against 583 (M4 and M6 no longer held back) | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst`, `runs/top_route_05.rst` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: see its record) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
 views and abstract models, so the top's timing is an estimate.
@@ -70,41 +67,35 @@ views and abstract models, so the top's timing is an estimate.
 Every miss of the top's sign-off run is a row of `signoff/pending`, with
 its figure. In short:
 
-- Routing along the spine and at the SRAMs' pins. The cuts at the pockets
-  are within their budget, but with 15% of the tracks held back global
-  route overflows at each column's pin field in the spine (round 11: 674,
-  and 800 after its repair). Round 12b held back nothing on M4 and M6 and
-  5% on M2: 3 overflow, but the detailed router then left 8,351 violations
-  after six passes (round 5: 1,464), 5,071 of them at the weight SRAM's 269
-  M4 pins in P1 and 3,541 in the spine's stage B fields after five passes
-  (`runs/top_route_04.rst`). The held-back tracks stand for room that the
-  router needs there, so the setting went back to 15%. What is left to try:
-  a wider keep-out on the SRAMs' pin side (their halo is 1.08 um), and
-  stage B spread over more of the spine (the tile's 212 broadcast pins now
-  take 28 um of its 74 um spine edge).
-- Timing at the top: round 7 reached -239.0 ps setup after the repair at
-  global route, on two paths that crossed most of the die in one cycle (a
-  bias read from P2 to P0 and back; the batch-table write from P0 to P3).
-  The RTL now registers both (commit cf66208), and round 9 reached -213.8
-  ps, now on the bias header, from P1 to the bias bank in P0 and back in
-  one cycle, which the RTL of round 11 registers too (commit 463ee59).
-  Round 11 reached -39.9 ps setup and +5.6 ps hold after the repair at
-  global route, worst on the bias writes from P2 to P0. Round 12b, routed
-  from round 11's tree and judged by `signoff` without the ECO, misses
-  setup by 226.9 ps (369 endpoints; the scan inputs' paths into the
-  register port outside shift, then the batch-table write from P0 to P3's
-  clock gates) and hold by 12.4 ps (func) and 49.1 ps (shift), on
-  parasitics of wires that still hold the router's violations. Its stage B
-  flops now meet the port-skew limit, and its IR drop, 1.32% (VDD) and
-  1.65% (VSS) with the bumps as sources, meets 2% (`runs/top_route_04.rst`;
-  both pending rows went).
-- Round 7's fixes for the taps in the notch rows and for the scan select
-  pass where they can be checked before routing (taps, gatesim with the
-  BIST run, structure and crossings on round 7's global-routed database;
-  `runs/top_route_03.rst`). The ECO stage, tried on round 5's routed
-  database, reproduced sign-off's slack from its own extraction but its
-  repair stopped there (round 5's guides no longer match its database);
-  it has not run to the end on any database.
+- Routing in the spine's stage B fields. With the pockets' placement
+  mended (round 13), the weight and spy SRAMs' pins route nearly clean,
+  and 4,984 of round 13's 5,037 violations lie in the spine, 3,932 of them
+  in column 1's stage B field, where the tile's 212 broadcast pins took 28
+  um of its edge and the global route's repair overflowed. Round 14 spreads
+  the tile's pins over the whole edge (branch `tile-pins`): 13 overflow,
+  none in a field. Its detailed route decides; its tile must then meet its
+  own sign-off again (setup -4.5 ps inside the tile, drop 0.42% and 0.44%
+  against 0.4%), and the branch joins the main line only then.
+- Timing at the top. Round 13, routed and judged without the ECO, misses
+  setup by 320.8 ps (158 endpoints, on broadcast nets through column 1's
+  field, where the router detoured), the scan outputs by 146.7 ps, hold by
+  37.2 ps (func) and 73.6 ps (shift), with 176 pins over the slew limit;
+  these rest on parasitics of wires that still hold the router's
+  violations. The batch-table write from P0 to P3's clock gates (-192.9
+  ps in round 12b, -94.7 ps at round 13's global route) is registered in P3
+  since commit 0767181, which round 14 carries. The scan inputs' paths into
+  register-port registers outside shift take reg_clk's period as their
+  bound since commit 71a7294 (round 12b's worst path, -226.9 ps, was an
+  artefact of the crossing bound). Round 14 reached -4.1 ps setup and +10.0
+  ps hold at global route.
+- The timing ECO (`flow/scripts/top_eco.tcl`) now routes the whole routed
+  database globally before its repair and repairs the shift mode's hold
+  between clk and reg_clk as well. On round 12b's database it ran through
+  its repair and incremental global route, and on round 13's it repaired
+  setup from -320.8 to -35.0 ps (estimates on the changed nets), 770 cells
+  added and 2,244 nets to route again; it was stopped in its detailed
+  route to free the cores for round 14. It has not run to its end on any
+  database (`runs/top_route_05.rst`).
 - `signoff` cannot serve the L-shaped tile in two checks (placement padding,
   macro overlap; `scripts/check_l_overlap.py` stands in) and cannot take the
   tiles' scan inputs under `[[inserted]]` (equiv and rtl; the scan shift
