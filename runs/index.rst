@@ -187,13 +187,13 @@ Each run's record is beside this file.
    * - top_route_05 (round 13)
      - 7f5bc29
      - adt_top
-     - detailed route, eight passes
-     - -678.9 before the repair, -94.7 after
-     - not read
-     - +4.5 after the global route's repair
+     - GDS and full sign-off, no ECO
+     - -678.9 before the global route's repair, -94.7 after; -320.8 routed (sign-off)
+     - -11,060 routed (sign-off)
+     - +4.5 after the global route's repair; -37.2 routed (sign-off, func)
      - 95, 190 after the repair
-     - 5,037 router violations after eight passes (see record)
-     - not read
+     - 5,037 router violations after eight passes; sign-off: SIGNOFF FAIL, 19 passed (see record)
+     - 5,120 (sign-off)
    * - top_route_06 (round 14, branch tile-pins)
      - adab2e1
      - adt_top

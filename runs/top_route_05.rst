@@ -154,6 +154,86 @@ The spine's through traffic and stage B's registers and stubs meet in the
 
 (black: a violation after the last pass.)
 
+After the route
+---------------
+
+``make top-final TOP_ECO=none TOP_WORK=build/top13`` at commit 7f5bc29
+passed the routed database on unchanged, and ``signoff run
+signoff/adt_top.toml -D top_work=build/top13`` ran in full from that
+worktree (``--out build/signoff_r13_full``, without ``--record``)::
+
+    SIGNOFF FAIL adt_top (not signed off): 19 passed; failed: clocks, record; open: equiv, rtl,
+    placement, macros, routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+==============  ========  ==================================================
+check           result    figure
+==============  ========  ==================================================
+bench           pass      10 of 10 runs
+coverage        pass      100% of lines and branches
+mutants         pass      29 of 30; the survivor is again
+                          ``collect_valid[3]`` inverted (this round's RTL
+                          is from before commit 0767181)
+gatesim         pass      10 of 10 runs on the routed netlist
+levels          pass      the tile's report repeated this session
+crossings,      pass
+structure,
+sdc,
+constrained,
+exceptions
+power           pass      55.98 mW (estimate: the SRAMs as their views
+                          state)
+ir              pass      1.40% (VDD), 1.65% (VSS), with the bumps as
+                          sources (estimates)
+slack           open      setup -320.8 ps at SS (158 of 15,313 endpoints,
+                          from ``u_sequencer/weight_a[73]`` to column 3's
+                          stage B, through column 1's field); scan outputs
+                          -146.7 ps (``u_tile_5/scan_out[7]`` to
+                          ``scan_out[15]``); hold -8.5 ps (SS) and -37.2
+                          ps (FF) in func, from ``ev_data``; -73.6 ps in
+                          shift (the register port into the register file)
+clocks          fail      port skew: column 1's stage B registers up to
+                          74.2 ps from the mean at SS against 47.1 ps (104
+                          of 584); round 12b met it, and its pending row
+                          had gone, so the check fails; the row is back
+electrical      open      176 pins over the slew limit at SS (0.693 ns at
+                          most, ``g_column[1].u_column/ev_data[56]``)
+routing         open      the router's violations, 34 of 38 rules
+drc             open      3 of 19 items pass; in rules that stock blocks
+                          keep: M4.S.2 214, M4.AUX.3 68, V4.S.1-2-3 67,
+                          M5.S.2 48, M4.S.1 36, M6.S.1 36 and others, in
+                          the stage B fields
+lvs             open      78 shorts (round 12b: 164), VDD to VSS among
+                          them
+placement,      open      the tool rows, tried again with signoff 1.6d:
+macros, equiv,            the same 8 tiles' padding, 79,931 bounding-box
+rtl                       overlaps, the tiles' 64 scan inputs; rtl leaves
+                          4 of 6,288 registers undecided
+record          fail      the figures differ from those recorded for round
+                          5 (no ``--record``)
+==============  ========  ==================================================
+
+The round's timing and slew misses follow its router violations: the
+worst setup path runs a weight bit through column 1's field to column 3,
+and the slew and port-skew misses sit on nets and clock wires in that
+field. ``scripts/check_spine_cuts.py`` on the final database reads 211,
+436, 410 and 405 nets at the four cuts against a budget of 583 (no
+tracks held back on M4 and M6 now). ``scripts/scan_shift.py`` on the
+routed netlist: 32 chains of 1,191 to 1,193 flops shift as listed, spread
+2 (0.17%).
+
+The timing ECO on round 13
+--------------------------
+
+``make top-final TOP_ECO=repair`` ran on a copy (``build/top13e``) beside
+the sign-off run. Its extraction gave sign-off's figure before the repair
+(setup -320.8 ps, hold -13.0 ps at its two loaded corners), and the repair
+reached -35.0 ps (estimates on the changed nets) in 42 s; with the shift
+mode's hold checks lifted in, hold read -73.6 ps, as sign-off's shift
+mode, before the hold repair. 770 cells were added and 2,244 nets were
+to be routed again. The step was stopped in its detailed route, which
+would have had to work through round 13's 5,037 violations as well, to
+free its cores for round 14's detailed route (``runs/top_route_06.rst``).
+
 The timing ECO, tried on round 12b
 ----------------------------------
 
