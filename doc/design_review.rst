@@ -41,7 +41,14 @@ the last column.
        12b (``runs/top_route_04.rst``) held back no tracks on M4 and M6 and
        5% on M2: 3 overflow, but the detailed router left 8,120 violations
        after seven passes, in the stage B fields of the spine and at the
-       weight SRAM's pins in P1, so the held-back tracks stay (open).
+       weight SRAM's pins in P1, so the held-back tracks stay. Those at
+       the SRAM came from the placement: the global placer had spread P1's
+       cells over the SRAM. Round 13 (``runs/top_route_05.rst``) mends it
+       and left 5,037 violations, three at the SRAM and 4,984 in the stage
+       B fields, 3,932 in column 1's, where its global route overflowed.
+       Round 14 (``runs/top_route_06.rst``, branch ``tile-pins``) spreads
+       the tile's pins over its whole edge: 13 overflow, none in a field;
+       its detailed route decides (open).
    * - R2
      - Per-column chains cannot balance: P3 holds the 1,280 threshold flops
        and P0 none, about 15% apart against a 1% limit.
