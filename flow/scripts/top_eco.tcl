@@ -1,22 +1,22 @@
 # TIMING ECO ON THE ROUTED TOP
-# Run so far only on a copy of round 5's routed database
-# (runs/top_route_03.rst): the renaming and the extraction ran and gave
-# sign-off's slack; the repair stopped there on RSZ-0074, since round 5's
-# guides, from before this step existed, no longer matched its database.
-# The steps after the repair have not run on any database.
 # The last setup and hold misses are repaired on the routed database with
 # parasitics extracted from its wires, one corner each, and only the nets
 # that the repair touched are routed again. The result takes the place of
 # the flow's density fill step (6_1_fill), which has nothing to do on this
 # platform, so that the flow's final report and GDS follow from it.
+# Tried as far as the detailed route on round 12b's routed database
+# (runs/top_route_05.rst); the steps from the detailed route on have not
+# run on any database.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] top_place_check.tcl]
-# The global-route stage's guides, read back before any net is renamed
-# (see the repair below).
+# A global route of the whole routed database, with the global-route
+# stage's layers (see the repair below). The stage's own guides, read back
+# instead, held nets that its repair had changed since: the repair stopped
+# on them (RSZ-0074, round 12b).
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-read_guides $::env(RESULTS_DIR)/route.guide
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 # A SPEF names a net's inner nodes NET:N, which the reader takes for pin N
 # of an instance when a cell has the net's name (STA-1652 on the clock
 # tree's nets), so nets are renamed apart from cells before any extraction,
@@ -28,12 +28,18 @@ set block [ord::get_db_block]
 
 # Parasitics from the routed wires, read for each corner on its own: read
 # once, the fast corner's hold came out several ps off. The platform has one
-# set of extraction rules, defined once for both extractions.
+# set of extraction rules, defined once for both extractions. The repair
+# estimates the nets that it changes from the global route, so the
+# estimates are set to the global route first and the extracted values
+# read over them; with extracted values alone, the repair built its trees
+# from global routes that it no longer kept up to date (RSZ-0074, or a
+# crash with no global route at all, round 12b).
 define_process_corner -ext_model_index 0 X
 proc eco_parasitics {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
+  estimate_parasitics -global_routing
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -74,20 +80,32 @@ eco_report "before the repair, with extracted parasitics"
 
 lassign [eco_snapshot] cells_before nets_before
 remove_fillers
-# With parasitics from the routed wires, the repair builds the trees of the
-# nets that it changes from global routes, and a routed database keeps none:
-# on round 5's database it stopped on RSZ-0074 (a net found routed to one
-# of its five pins) or crashed (makeBufferedNetGroute, and the router's
-# callback on a resized cell). The global-route stage's guides are read
-# back at the start, with that stage's layers (M8 as a top layer without
-# capacity, so that M7 stays open over the tiles), and the router then
-# follows the repair incrementally. Every call of global_route sets the
-# router's options afresh, so each names the flow's arguments, with the
-# overflow allowed. The repair is bounded as after global route: the worst
-# path settles within about a hundred iterations, and later ones only trade
-# other endpoints' slack.
+# The repair builds the trees of the nets that it changes from global
+# routes, and a routed database keeps none, so the whole design was routed
+# globally above (M8 as a top layer without capacity, so that M7 stays open
+# over the tiles), and the router follows the repair incrementally. Every
+# call of global_route sets the router's options afresh, so each names the
+# flow's arguments, with the overflow allowed. The repair is bounded as
+# after global route: the worst path settles within about a hundred
+# iterations, and later ones only trade other endpoints' slack.
 global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 repair_timing_helper -max_iterations 300
+
+# SHIFT HOLD
+# In shift the tester drives clk and reg_clk in phase from one clock, so the
+# paths between their registers have a hold check there
+# (constraints/adt_top_shift.sdc), which the flow's constraints leave out,
+# since the two clocks are asynchronous in operation. Round 12b missed it by
+# up to 49.1 ps at SS, from the register port's held write data into the
+# register file. With the two exceptions lifted the timer checks these
+# paths at the clocks' common edge, as in shift, and gives the same figure;
+# the hold repair takes them in, and the exceptions are set again.
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+eco_report "with the shift mode's hold checks between clk and reg_clk"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_placement_padding -global -left 0 -right 0
 top_move_to_rows "top eco"
 detailed_placement
