@@ -73,4 +73,14 @@ a stage B field.
 
 Round 14's detailed route was started on the branch at 12 threads, since
 its global route met the project's bar (13 overflow, seven of them where no
-track exists, and -4.1 ps); it had not ended when this record was written.
+track exists, and -4.1 ps). The router's violations after its first passes:
+
+=========  =======  =========  ========  ========
+pass       round 5  round 12b  round 13  round 14
+=========  =======  =========  ========  ========
+0          22,538   33,479     26,233    21,941
+1          9,031    18,076     11,783    6,779
+=========  =======  =========  ========  ========
+
+The route had not ended when this record was written; its database stays
+in ``build_tp/top14`` for the next stage.

@@ -27,7 +27,8 @@ field, where its global route still overflowed. Round 14
 (`runs/top_route_06.rst`) tries a tile with its pins spread over its whole
 spine-facing edge, on the branch `tile-pins`: its global route overflows 13
 times, none in a stage B field, at -4.1 ps setup and +10.0 ps hold, and its
-detailed route had started when this was written; that tile misses its own
+detailed route left 6,779 violations after its second pass (round 13:
+11,783) and was still running when this was written; that tile misses its own
 sign-off by 4.5 ps of setup and 0.04 points of drop. The RTL was frozen at
 commit 5d98df5 and has changed since only as the specification's RTL freeze
 section lists, each change with its reason (commits cf66208, 463ee59 and
@@ -158,7 +159,7 @@ equal the generator's output, then `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at the top, the tile's flow through placement with the
 floorplan and scan check (`scripts/check_floorplan.tcl`), and
 `signoff run --early` on the placed tile and on the top's synthesized
-netlist. It took 18 minutes on this machine, shared with two flow runs (commit 463ee59).
+netlist. It took 30 minutes on this machine, shared with two flow runs (commit cd51aea).
 
 Other targets:
 
