@@ -202,5 +202,5 @@ Each run's record is beside this file.
      - not read
      - +10.0 after the global route's repair
      - 12, 13 after the repair
-     - 6,779 router violations after pass 1, route running
+     - 1,118 router violations after pass 6, route running
      - not read

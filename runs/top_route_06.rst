@@ -80,7 +80,23 @@ pass       round 5  round 12b  round 13  round 14
 =========  =======  =========  ========  ========
 0          22,538   33,479     26,233    21,941
 1          9,031    18,076     11,783    6,779
+2          7,837    16,259     10,316    6,223
+3          3,242    11,063     6,476     2,056
+4          1,967    9,622      5,989     1,473
+5          1,674    9,053      5,478     1,265
+6          1,464    8,351      5,258     1,118
 =========  =======  =========  ========  ========
 
-The route had not ended when this record was written; its database stays
-in ``build_tp/top14`` for the next stage.
+After pass 5 (``scripts/route_drc_summary.py`` on
+``5_route_drc.rpt-5.rpt``)::
+
+    violations 1265
+    zones: P0 8, P1 4, P2 1, P3 174, other 30, spine 1048
+    places (x from, zone): 460 spine 332, 200 spine 207, 120 spine 154, 180 spine 145, 460 P3 145,
+      320 spine 142, 240 spine 22, 420 P3 11, ...
+
+Column 1's stage B field, with 3,932 of round 13's violations, holds 22.
+What is left lies at the pockets' east edges in the spine (x 180 to 220
+beside P1, 320 beside P2, 460 beside P3 and in P3's spine part) and in
+column 0's field. The route had not ended when this record was written;
+its database stays in ``build_tp/top14`` for the next stage.

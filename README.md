@@ -27,8 +27,9 @@ field, where its global route still overflowed. Round 14
 (`runs/top_route_06.rst`) tries a tile with its pins spread over its whole
 spine-facing edge, on the branch `tile-pins`: its global route overflows 13
 times, none in a stage B field, at -4.1 ps setup and +10.0 ps hold, and its
-detailed route left 6,779 violations after its second pass (round 13:
-11,783) and was still running when this was written; that tile misses its own
+detailed route left 1,118 violations after its seventh pass (round 13:
+5,258; round 5: 1,464), 22 of them in column 1's field, and was still
+running when this was written; that tile misses its own
 sign-off by 4.5 ps of setup and 0.04 points of drop. The RTL was frozen at
 commit 5d98df5 and has changed since only as the specification's RTL freeze
 section lists, each change with its reason (commits cf66208, 463ee59 and
