@@ -197,10 +197,10 @@ Each run's record is beside this file.
    * - top_route_06 (round 14, branch tile-pins)
      - adab2e1
      - adt_top
-     - global route with its repair; detailed route started (see record)
+     - detailed route, eight passes
      - -607.6 before the repair, -4.1 after
      - not read
      - +10.0 after the global route's repair
      - 12, 13 after the repair
-     - 1,118 router violations after pass 6, route running
+     - 1,024 router violations after eight passes (see record)
      - not read

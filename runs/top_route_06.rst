@@ -85,6 +85,8 @@ pass       round 5  round 12b  round 13  round 14
 4          1,967    9,622      5,989     1,473
 5          1,674    9,053      5,478     1,265
 6          1,464    8,351      5,258     1,118
+7          1,342    8,120      5,078     1,046
+8          1,280    7,595      5,037     1,024
 =========  =======  =========  ========  ========
 
 After pass 5 (``scripts/route_drc_summary.py`` on
@@ -98,5 +100,16 @@ After pass 5 (``scripts/route_drc_summary.py`` on
 Column 1's stage B field, with 3,932 of round 13's violations, holds 22.
 What is left lies at the pockets' east edges in the spine (x 180 to 220
 beside P1, 320 beside P2, 460 beside P3 and in P3's spine part) and in
-column 0's field. The route had not ended when this record was written;
-its database stays in ``build_tp/top14`` for the next stage.
+column 0's field. The route ended after eight passes with 1,024, in 2 h
+21 min (23.0 GB at most), fewer than any earlier round::
+
+    violations 1024
+    zones: P0 4, P1 3, P3 133, other 27, spine 857
+    places (x from, zone): 460 spine 296, 200 spine 189, 120 spine 139, 320 spine 125, 460 P3 120,
+      180 spine 92, ...
+
+.. image:: img/top_route_06_r14_drc.png
+
+(black: a violation after the last pass.) The routed database
+(``build_tp/top14``) has not yet been through the ECO, the final step or
+sign-off.

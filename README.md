@@ -27,9 +27,9 @@ field, where its global route still overflowed. Round 14
 (`runs/top_route_06.rst`) tries a tile with its pins spread over its whole
 spine-facing edge, on the branch `tile-pins`: its global route overflows 13
 times, none in a stage B field, at -4.1 ps setup and +10.0 ps hold, and its
-detailed route left 1,118 violations after its seventh pass (round 13:
-5,258; round 5: 1,464), 22 of them in column 1's field, and was still
-running when this was written; that tile misses its own
+detailed route left 1,024 violations after eight passes (round 13:
+5,037; round 5: 1,280), none of the main spine fields' thousands left; it
+has not yet been through the ECO, final step or sign-off; that tile misses its own
 sign-off by 4.5 ps of setup and 0.04 points of drop. The RTL was frozen at
 commit 5d98df5 and has changed since only as the specification's RTL freeze
 section lists, each change with its reason (commits cf66208, 463ee59 and
@@ -56,7 +56,7 @@ section lists, each change with its reason (commits cf66208, 463ee59 and
 | top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches, round 5; 1,191 to 1,193 (0.17%), round 13; shift simulation passes on both rounds' routed netlists | `runs/top_route_02.rst`, `runs/top_route_05.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
 | top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps | `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_06.rst` |
-| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, detailed route running (open) | `runs/top_route_02.rst` to `runs/top_route_06.rst` |
+| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations (open) | `runs/top_route_02.rst` to `runs/top_route_06.rst` |
 | top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS), estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst` |
 | top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527; round 13 routed: 211, 436, 410, 405 against 583 (M4 and M6 no longer held back) | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst`, `runs/top_route_05.rst` |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst` |
