@@ -28,8 +28,8 @@ field, where its global route still overflowed. Round 14
 spine-facing edge, on the branch `tile-pins`: its global route overflows 13
 times, none in a stage B field, at -4.1 ps setup and +10.0 ps hold, and its
 detailed route left 1,024 violations after eight passes (round 13:
-5,037; round 5: 1,280), none of the main spine fields' thousands left; it
-has not yet been through the ECO, final step or sign-off; that tile misses its own
+5,037; round 5: 1,280), most of them at the pockets' east edges in the
+spine; it has not yet been through the ECO, final step or sign-off; that tile misses its own
 sign-off by 4.5 ps of setup and 0.04 points of drop. The RTL was frozen at
 commit 5d98df5 and has changed since only as the specification's RTL freeze
 section lists, each change with its reason (commits cf66208, 463ee59 and
