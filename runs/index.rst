@@ -184,3 +184,23 @@ Each run's record is beside this file.
      - 4, 3 after the repair
      - 7,595 router violations after eight passes; sign-off's drc open (see record)
      - not read
+   * - top_route_05 (round 13)
+     - 7f5bc29
+     - adt_top
+     - GDS and full sign-off, no ECO
+     - -678.9 before the global route's repair, -94.7 after; -320.8 routed (sign-off)
+     - -11,060 routed (sign-off)
+     - +4.5 after the global route's repair; -37.2 routed (sign-off, func)
+     - 95, 190 after the repair
+     - 5,037 router violations after eight passes; sign-off: SIGNOFF FAIL, 19 passed (see record)
+     - 5,120 (sign-off)
+   * - top_route_06 (round 14, branch tile-pins)
+     - adab2e1
+     - adt_top
+     - detailed route, eight passes
+     - -607.6 before the repair, -4.1 after
+     - not read
+     - +10.0 after the global route's repair
+     - 12, 13 after the repair
+     - 1,024 router violations after eight passes (see record)
+     - not read
