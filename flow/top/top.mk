@@ -73,7 +73,7 @@ top-synth: $(TOP_TECH_LEF) $(TOP_TILE_VIEWS)/adt_tile.lef
 
 top-floorplan: top-synth
 	$(call top_stage,floorplan,$(TOP_STAMPS)/synth.sha flow/scripts/top_die.tcl flow/scripts/top_geometry.tcl \
-		flow/scripts/top_pins.tcl flow/scripts/top_macros.tcl flow/scripts/top_rows.tcl flow/scripts/top_pdn.tcl \
+		flow/scripts/top_pins.tcl flow/scripts/top_macros.tcl flow/scripts/top_rows.tcl flow/scripts/top_pdn.tcl flow/scripts/top_spine_stacks.tcl \
 		flow/scripts/top_stage_b.tcl flow/scripts/scan_swap.tcl flow/scripts/top_scan_swap.tcl,\
 		2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb \
 		2_floorplan.odb 2_floorplan.sdc) $(TOP_FLOW) floorplan

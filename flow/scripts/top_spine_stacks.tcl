@@ -1,0 +1,130 @@
+# SPINE STACKS WHERE THE BUSES ENTER THE PIN FIELDS
+# Every M7 strap drops a via stack to each rail of its net, so in the spine
+# a stack stands every 1.08 um down each strap, and its landing shapes on M3
+# to M6 block those layers over the strap's 0.544 um. In round 14, 947 of
+# the 990 detailed-route violations left in the spine lay within 1.5 um of
+# six straps: the three that cross the first 12 um of the pin fields of
+# columns 1 to 3 (the tiles' clock, reset, scan and result pins, where the
+# buses from the pocket to the west enter the field), and the one at the
+# east end of column 0's field, where the weight and broadcast buses from
+# P1 enter it. Over those stretches the straps pass without stacks to the
+# spine's rails, which their neighbours 5.4 um (the other net) and 10.8 um
+# (the same net) away feed instead. The pocket's and the tiles' connections
+# keep theirs.
+#
+# top_clear_spine_stacks takes the stretches as tile-relative x ranges in
+# um, {column x0 x1} each (column "*" for every column), removes the stacks
+# (vias from M2 up to M7, and their landing shapes on M3 to M6) of the M7
+# straps whose centre lies in one, between the spine's edges, and returns
+# the number of straps cleared.
+
+proc top_clear_spine_stacks {stretches} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set spine_bottom [expr {round($::top::spine_bottom * $dbu)}]
+  set spine_top [expr {round($::top::spine_top * $dbu)}]
+  set levels {}
+  foreach name {M2 M3 M4 M5 M6 M7} {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 1171 "spine stacks: no layer $name"
+    }
+    dict set levels $name [$layer getRoutingLevel]
+  }
+  set low [dict get $levels M2]
+  set high [dict get $levels M7]
+
+  # The x ranges in dbu, from the columns' tiles as placed.
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "adt_tile"} {
+      dict set columns [expr {[[$inst getBBox] xMin]}] 1
+    }
+  }
+  set columns [lsort -integer [dict keys $columns]]
+  if {[llength $columns] != 4} {
+    utl::error FLW 1172 "spine stacks: [llength $columns] tile columns, the plan has 4"
+  }
+  set ranges {}
+  foreach stretch $stretches {
+    lassign $stretch column x0 x1
+    set selected [expr {$column eq "*" ? {0 1 2 3} : [list $column]}]
+    foreach c $selected {
+      set origin [lindex $columns $c]
+      lappend ranges [list [expr {$origin + round($x0 * $dbu)}] [expr {$origin + round($x1 * $dbu)}]]
+    }
+  }
+
+  set cleared 0
+  set removed 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      utl::error FLW 1173 "spine stacks: no net $net_name"
+    }
+    # The straps: M7 shapes that cross the spine with their centre in a range.
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        if {[$box yMin] > $spine_bottom || [$box yMax] < $spine_top} {
+          continue
+        }
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        foreach range $ranges {
+          if {$centre >= [lindex $range 0] && $centre <= [lindex $range 1]} {
+            lappend straps [list [$box xMin] [$box xMax]]
+            break
+          }
+        }
+      }
+    }
+    set straps [lsort -unique $straps]
+    incr cleared [llength $straps]
+
+    # The stacks under them, between the spine's edges.
+    set doomed {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y < $spine_bottom || $y > $spine_top} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set level [[$via getBottomLayer] getRoutingLevel]
+          if {$level < $low || $level >= $high} {
+            continue
+          }
+        } else {
+          set level [[$box getTechLayer] getRoutingLevel]
+          if {$level <= $low || $level >= $high} {
+            continue
+          }
+        }
+        foreach strap $straps {
+          lassign $strap x0 x1
+          if {[$box xMin] >= $x0 - 10 && [$box xMax] <= $x1 + 10} {
+            lappend doomed $box
+            break
+          }
+        }
+      }
+    }
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+    }
+    incr removed [llength $doomed]
+  }
+  utl::info FLW 1174 [format "spine stacks: %d straps cleared of %d vias and landing shapes" $cleared $removed]
+  if {$cleared == 0 || $removed == 0} {
+    utl::error FLW 1175 "spine stacks: nothing cleared"
+  }
+  return $cleared
+}
