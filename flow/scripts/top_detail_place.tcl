@@ -216,81 +216,11 @@ utl::info FLW 1000 [format "top detail place: %d fenced cells moved into their r
   $moved [expr {double($moved_sum) / $dbu}] [expr {double($moved_max) / $dbu}]]
 
 # ONTO THE ROWS
-# Global placement and repair leave some cells of a fence where its region
-# has no row: over an SRAM and in its halo, or in a tile's halo at a notch's
-# edge (in round 13, 469 cells of P1's 2,063, most of them repeaters over
-# the weight SRAM). The legalizer places a fence's cells one by one, and
-# once one finds no site it places the whole fence again from the corners
-# of its region, which in rounds 12 and 13 packed P1's cells at both ends
-# of the weight SRAM's pin edge. Each such cell is therefore moved first to
-# the nearest point of a row inside its region.
-set rows_at {}
-set row_height 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax]]
-  set row_height [$box dy]
-}
-set core_y [[$block getCoreArea] yMin]
-proc on_a_row {box rows_at core_y row_height} {
-  set slot [expr {round(double([$box yMin] - $core_y) / $row_height)}]
-  set y [expr {$core_y + $slot * $row_height}]
-  if {![dict exists $rows_at $y]} {
-    return 0
-  }
-  foreach span [dict get $rows_at $y] {
-    lassign $span x0 x1
-    if {$x0 <= [$box xMin] && $x1 >= [$box xMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-set onto_rows 0
-set onto_rows_sum 0
-set onto_rows_max 0
-foreach group [$block getGroups] {
-  set region [lindex [[$group getRegion] getBoundaries] 0]
-  lassign [list [$region xMin] [$region yMin] [$region xMax] [$region yMax]] rx0 ry0 rx1 ry1
-  foreach inst [$group getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[on_a_row $box $rows_at $core_y $row_height]} {
-      continue
-    }
-    set width [$box getDX]
-    set best {}
-    dict for {y spans} $rows_at {
-      if {$y < $ry0 || $y + $row_height > $ry1} {
-        continue
-      }
-      foreach span $spans {
-        set x0 [expr {max([lindex $span 0], $rx0)}]
-        set x1 [expr {min([lindex $span 1], $rx1) - $width}]
-        if {$x1 < $x0} {
-          continue
-        }
-        set x [expr {min(max([$box xMin], $x0), $x1)}]
-        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-        if {$best eq {} || $distance < [lindex $best 0]} {
-          set best [list $distance $x $y]
-        }
-      }
-    }
-    if {$best eq {}} {
-      utl::error FLW 1159 "top detail place: fence [$group getName] has no row for [$inst getName]"
-    }
-    lassign $best distance x y
-    $inst setLocation $x $y
-    incr onto_rows
-    incr onto_rows_sum $distance
-    set onto_rows_max [expr {max($onto_rows_max, $distance)}]
-  }
-}
-utl::info FLW 1160 [format "top detail place: %d fenced cells moved onto a row of their region, %.1f um in all, at most %.1f um" \
-  $onto_rows [expr {double($onto_rows_sum) / $dbu}] [expr {double($onto_rows_max) / $dbu}]]
+# Fenced cells that global placement and repair left where their region has
+# no row move first to the nearest place on a row inside it
+# (top_place_check.tcl).
+source [file join [file dirname [info script]] top_place_check.tcl]
+top_move_to_rows "top detail place"
 
 # LEGALIZATION
 # The flow's own step stops on two tool limits with L-shaped macros:
@@ -317,7 +247,6 @@ foreach inst $stage_b {
   $inst setPlacementStatus FIRM
 }
 
-source [file join [file dirname [info script]] top_place_check.tcl]
 top_check_placement "top detail place"
 
 # FENCES RELEASED

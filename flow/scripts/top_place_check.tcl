@@ -48,29 +48,42 @@ proc top_check_placement {step} {
 # land over a tile, where there is no row. The legalizer looks only 100 rows
 # away, which is less than a tile's height, and fails (DPL-0036). Each cell
 # that stands on no row is moved first to the nearest place on one.
+#
+# A cell of a fence moves to the nearest place on a row inside its region.
+# Global placement leaves some fenced cells where their region has no row:
+# over an SRAM and in its halo, or in a tile's halo at a notch's edge (in
+# round 13, 469 cells of P1's 2,063, most of them repeaters over the weight
+# SRAM). The legalizer places a fence's cells one by one, and once one finds
+# no site it places the whole fence again from the corners of its region,
+# which in rounds 12 and 13 packed P1's cells at both ends of the weight
+# SRAM's pin edge.
+#
+# A cell stands on a row when the row nearest its lower edge spans it.
 proc top_move_to_rows {step} {
   set block [ord::get_db_block]
-  set rows {}
+  set rows_at {}
+  set row_height 0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax]]
+    set row_height [$box dy]
   }
-  set heights [lsort -integer [dict keys $rows]]
+  set core_y [[$block getCoreArea] yMin]
   set moved 0
   set moved_sum 0
+  set moved_max 0
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set index [lsearch -integer -sorted -bisect $heights $y]
+    set slot [expr {round(double([$box yMin] - $core_y) / $row_height)}]
+    set y [expr {$core_y + $slot * $row_height}]
     set on_row 0
-    if {$index >= 0} {
-      foreach segment [dict get $rows [lindex $heights $index]] {
-        lassign $segment x0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y <= $y1} {
+    if {[dict exists $rows_at $y]} {
+      foreach span [dict get $rows_at $y] {
+        lassign $span x0 x1
+        if {$x0 <= [$box xMin] && $x1 >= [$box xMax]} {
           set on_row 1
           break
         }
@@ -79,24 +92,46 @@ proc top_move_to_rows {step} {
     if {$on_row} {
       continue
     }
+    # The rows open to the cell: all of them, or its fence's region's.
+    set region {}
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+      set boundary [lindex [[$group getRegion] getBoundaries] 0]
+      set region [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+    }
+    set width [$box getDX]
     set best {}
-    set best_distance {}
-    foreach height $heights {
-      foreach segment [dict get $rows $height] {
-        lassign $segment x0 x1 y1
-        set distance [expr {max($x0 - $x, $x - $x1, 0) + max($height - $y, $y - $y1, 0)}]
-        if {$best_distance eq {} || $distance < $best_distance} {
-          set best [list $x0 $x1 $height]
-          set best_distance $distance
+    dict for {row_y spans} $rows_at {
+      if {$region ne {} && ($row_y < [lindex $region 1] || $row_y + $row_height > [lindex $region 3])} {
+        continue
+      }
+      foreach span $spans {
+        lassign $span x0 x1
+        if {$region ne {}} {
+          set x0 [expr {max($x0, [lindex $region 0])}]
+          set x1 [expr {min($x1, [lindex $region 2])}]
+        }
+        set x1 [expr {$x1 - $width}]
+        if {$x1 < $x0} {
+          continue
+        }
+        set x [expr {min(max([$box xMin], $x0), $x1)}]
+        set distance [expr {abs($x - [$box xMin]) + abs($row_y - [$box yMin])}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $x $row_y]
         }
       }
     }
-    lassign $best x0 x1 height
-    set new_x [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
-    $inst setLocation $new_x $height
+    if {$best eq {}} {
+      utl::error FLW 1159 "$step: no row open to [$inst getName]"
+    }
+    lassign $best distance x row_y
+    $inst setLocation $x $row_y
     incr moved
-    incr moved_sum $best_distance
+    incr moved_sum $distance
+    set moved_max [expr {max($moved_max, $distance)}]
   }
-  utl::info FLW 1146 [format "%s: %d cells stood on no row and were moved to the nearest one, %.1f um in all" \
-    $step $moved [expr {double($moved_sum) / [$block getDbUnitsPerMicron]}]]
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 1146 [format "%s: %d cells stood on no row and were moved to the nearest one, %.1f um in all, at most %.1f um" \
+    $step $moved [expr {double($moved_sum) / $dbu}] [expr {double($moved_max) / $dbu}]]
 }
