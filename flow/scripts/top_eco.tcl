@@ -89,6 +89,11 @@ remove_fillers
 # after global route: the worst path settles within about a hundred
 # iterations, and later ones only trade other endpoints' slack.
 global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Slew and capacitance go first, as at global route: round 14's routed
+# wires left 119 pins over the slew limit at SS (0.676 ns on a column 1
+# broadcast register, against 0.32 ns), which its global route had met.
+repair_design_helper
 repair_timing_helper -max_iterations 300
 
 # SHIFT HOLD

@@ -88,13 +88,13 @@ foreach {grid cells m6_pitch starts m7_spacing m7_pitch} {
 pdngen
 move_tiles $tiles [expr {-$away}]
 
-# The spine's straps pass over the stretches where the buses enter the tiles'
-# pin fields without stacks to the rails (flow/scripts/top_spine_stacks.tcl):
-# the first 12 um of each field east of the notch corner, and column 0's
-# last 12 um.
+# Six of the spine's straps pass without stacks to the rails
+# (flow/scripts/top_spine_stacks.tcl): those beside which round 14's router
+# left its violations, where the buses enter the tiles' pin fields. The
+# ranges are tile-relative x in um.
 source $::env(ADT_ROOT)/flow/scripts/top_geometry.tcl
 source $::env(ADT_ROOT)/flow/scripts/top_spine_stacks.tcl
-top_clear_spine_stacks {{* 53.6 68.2} {0 117.9 129.9}}
+top_clear_spine_stacks {{0 124 129.9} {1 58 68} {2 58 63} {3 53.6 63}}
 
 # TILES
 pdngen -reset

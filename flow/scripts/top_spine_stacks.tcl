@@ -1,16 +1,21 @@
 # SPINE STACKS WHERE THE BUSES ENTER THE PIN FIELDS
 # Every M7 strap drops a via stack to each rail of its net, so in the spine
-# a stack stands every 1.08 um down each strap, and its landing shapes on M3
+# a stack stands every 0.54 um down each strap, and its landing shapes on M3
 # to M6 block those layers over the strap's 0.544 um. In round 14, 947 of
 # the 990 detailed-route violations left in the spine lay within 1.5 um of
-# six straps: the three that cross the first 12 um of the pin fields of
-# columns 1 to 3 (the tiles' clock, reset, scan and result pins, where the
-# buses from the pocket to the west enter the field), and the one at the
-# east end of column 0's field, where the weight and broadcast buses from
-# P1 enter it. Over those stretches the straps pass without stacks to the
-# spine's rails, which their neighbours 5.4 um (the other net) and 10.8 um
-# (the same net) away feed instead. The pocket's and the tiles' connections
-# keep theirs.
+# six straps, where the buses enter the tiles' pin fields: two and one over
+# the first 12 um of the fields of columns 1 and 2, where the clock, reset,
+# scan and result pins stand and the buses come in from the pocket to the
+# west (88 and 151, 124), two at the notch corner of column 3 (141 and
+# 276), and one at the east end of column 0's field, where the weight and
+# broadcast buses from P1 come in (139). Those straps pass over the spine
+# without stacks to its rails, which the neighbouring straps, 5.4 um (the
+# other net) and 10.8 um (the same net) away, feed instead; the pocket's and
+# the tiles' connections keep theirs. Cleared on round 14's routed
+# database, signoff's static drop went from 1.32% (VDD) and 1.39% (VSS) to
+# 1.75% and 1.39% with these six and one more at column 0's east end, and
+# to 2.20% and 2.12% with all 14 straps over the first 12 um of every
+# field (limit 2%).
 #
 # top_clear_spine_stacks takes the stretches as tile-relative x ranges in
 # um, {column x0 x1} each (column "*" for every column), removes the stacks
