@@ -104,6 +104,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/adt_tile_ff.lib \
                         $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 export HOLD_SLACK_MARGIN = 10
 
+# Setup is repaired to 50 ps after the tree and at global route. Routed,
+# round 14 lost up to 160 ps against its global route (-4.1 to -164.3 ps
+# at SS, on spine-long nets), and round 13 up to 226 ps.
+export SETUP_SLACK_MARGIN = 50
+
 # CLOCK TREE
 # The trunk, taps and trims are ours (top_pre_cts.tcl, top_post_cts.tcl),
 # and so is the step around the tree builder (top_cts.tcl), which takes the
