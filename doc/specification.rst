@@ -668,3 +668,10 @@ Changes after the freeze, each with its reason:
   420 ps of wire and the gates' enable checked against a clock 240 ps
   ahead of the registers'; round 12b's routed top missed on the same path
   by 192.9 ps at sign-off.
+- The sequencer gathers the engine's state itself (event input idle, batch
+  table not busy, release queue empty) for its stop register, where the
+  top's glue did before; the function is unchanged. Reason: round 14's
+  routed sign-off (``runs/top_route_07.rst``), whose worst setup path
+  (-164.3 ps at SS) ran from the event input's beat counter in P0 to the
+  glue gate, which the placer had put beside P3, and back to the
+  sequencer's stop register in P1, about 590 um of wire in one cycle.

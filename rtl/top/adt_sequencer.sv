@@ -5,7 +5,9 @@ module adt_sequencer
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  run,
-  input  logic                  engine_empty,
+  input  logic                  input_idle,
+  input  logic                  table_busy,
+  input  logic                  queue_empty,
 
   output logic [2:0]            bias_group,
   input  logic [127:0]          bias_header,
@@ -28,6 +30,7 @@ module adt_sequencer
 
   localparam int STOP_CYCLE = CT_START - 1;
 
+  logic                 engine_empty;
   logic                 stop;
   logic                 active_next;
   logic [7:0]           frame_next;
@@ -52,7 +55,11 @@ module adt_sequencer
   // so that the tiles are never left inside a stream. The decision is
   // registered a cycle ahead to keep the engine state off the decode path,
   // which is safe because an idle event input cannot take a beat in the
-  // next cycle while RUN is clear.
+  // next cycle while RUN is clear. The engine's state is gathered here, by
+  // the register that uses it, since the event input and the batch table
+  // stand in pockets at both ends of the spine.
+  assign engine_empty = input_idle & ~table_busy & queue_empty;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stop <= 1'b0;

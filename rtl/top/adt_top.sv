@@ -66,7 +66,6 @@ module adt_top
   logic [7:0]                   frame_cycle;
   logic                         frame_end;
   logic                         frame_parity;
-  logic                         engine_empty;
   logic                         engine_drained;
 
   logic [127:0]                 weight_a;
@@ -166,7 +165,6 @@ module adt_top
   // ENGINE STATE
   // The engine is drained once RUN is clear and the frame counter has
   // stopped, which it does only with nothing left in the engine.
-  assign engine_empty   = input_idle & ~table_busy & queue_empty;
   assign engine_drained = ~run & ~active;
 
   // BIAS BANK (P1)
@@ -186,7 +184,9 @@ module adt_top
     .clk              (clk),
     .rst_n            (core_rst_n),
     .run              (run),
-    .engine_empty     (engine_empty),
+    .input_idle       (input_idle),
+    .table_busy       (table_busy),
+    .queue_empty      (queue_empty),
     .bias_group       (bias_group),
     .bias_header      (bias_header),
     .weight_rd_en     (weight_rd_en),
