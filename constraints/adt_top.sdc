@@ -103,12 +103,14 @@ set_false_path -hold -from [get_ports {scan_en test_mode}] ;# static during capt
 # CLOCK CROSSINGS
 # The register port and the TAP reach the core through handshake
 # synchronizers with their data held stable. One core period bounds the data
-# and handshake paths each way, with no hold check.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk] ;# no hold check between asynchronous clocks
-
+# and handshake paths each way, with no hold check between the TAP and the
+# core. Between reg_clk and clk the hold check stays: in shift the tester
+# drives both in phase from one clock (constraints/adt_top_shift.sdc), and
+# the timer checks these paths at the clocks' common edge here too, so the
+# flow's hold repair covers them (round 14 routed: -61.8 ps in shift, from
+# the register port's held write data into the register file).
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] ;# one core period across the handshake synchronizers
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] ;# one core period across the handshake synchronizers
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk] ;# no hold check between asynchronous clocks
 
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] ;# one core period across the handshake synchronizers
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk] ;# no hold check between asynchronous clocks

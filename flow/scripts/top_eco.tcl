@@ -4,9 +4,10 @@
 # that the repair touched are routed again. The result takes the place of
 # the flow's density fill step (6_1_fill), which has nothing to do on this
 # platform, so that the flow's final report and GDS follow from it.
-# Tried as far as the detailed route on round 12b's routed database
-# (runs/top_route_05.rst); the steps from the detailed route on have not
-# run on any database.
+# Tried as far as the detailed route on rounds 12b, 13 and 14: on round
+# 14's database the router's first pass counted 1,772,188 violations after
+# 30 minutes and was stopped (runs/top_route_07.rst). The steps from the
+# detailed route on have not run to their end on any database.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -96,21 +97,6 @@ global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 repair_design_helper
 repair_timing_helper -max_iterations 300
 
-# SHIFT HOLD
-# In shift the tester drives clk and reg_clk in phase from one clock, so the
-# paths between their registers have a hold check there
-# (constraints/adt_top_shift.sdc), which the flow's constraints leave out,
-# since the two clocks are asynchronous in operation. Round 12b missed it by
-# up to 49.1 ps at SS, from the register port's held write data into the
-# register file. With the two exceptions lifted the timer checks these
-# paths at the clocks' common edge, as in shift, and gives the same figure;
-# the hold repair takes them in, and the exceptions are set again.
-unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-eco_report "with the shift mode's hold checks between clk and reg_clk"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_placement_padding -global -left 0 -right 0
 top_move_to_rows "top eco"
 detailed_placement
