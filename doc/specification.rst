@@ -367,8 +367,10 @@ scan shift, but a ``scan_en`` pulse in functional mode clocks no
 configuration register, so the configuration is kept.
 
 The engine is started by writing ``RUN``, and the frame counter starts at
-cycle 0. The first frame has no batch to compute, so it sends no centroid
-stream. When ``RUN`` is cleared the engine accepts the rest of an event that
+cycle 0. The first frame has no batch to compute; its centroid stream runs
+as in every frame, and the next frame's collection finds the batch table
+empty, so those results are dropped. The collection reads slot s's valid bit
+at frame cycle 102 + s only. When ``RUN`` is cleared the engine accepts the rest of an event that
 it has begun, then stops accepting and runs its frames until every accepted
 event has been released. The frame counter then stops at cycle 173, where no
 stream runs, and ``DRAINED`` rises, up to one frame after the last result.
