@@ -32,6 +32,17 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64 */fakeram7_25
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+# The tile's view gives each output one clock-to-output arc, built on its
+# latest clock path (round 15's tile at FF: 162 ps from the clock pin,
+# against 118 ps to its earliest flop), so a path from an early flop is
+# shorter than the view says. Round 14 met hold at FF with the views, and
+# missed it by 38.3 ps in flat timing, from a tile's last scan flop into
+# the lockup latch after it; on its database and views this derate gave
+# -16.4 ps there at 0.85 and -26.4 ps at 0.80. The flow takes 20% off the
+# tile's data arcs on early paths, so that its hold repair covers them;
+# sign-off's modes keep the common derate.
+set_timing_derate -early 0.80 -cell_delay -data [get_cells -filter "ref_name == adt_tile" *]
+
 # EVENT INPUT AND RESULT OUTPUT
 set clk_edge [at_mean_arrival clk]
 set event_inputs [get_ports {ev_valid ev_data[*]}]
