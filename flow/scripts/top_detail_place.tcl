@@ -220,7 +220,7 @@ utl::info FLW 1000 [format "top detail place: %d fenced cells moved into their r
 # no row move first to the nearest place on a row inside it
 # (top_place_check.tcl).
 source [file join [file dirname [info script]] top_place_check.tcl]
-top_move_to_rows "top detail place"
+top_move_to_rows "top detail place" 1
 
 # LEGALIZATION
 # The flow's own step stops on two tool limits with L-shaped macros:

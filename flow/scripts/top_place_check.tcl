@@ -59,7 +59,11 @@ proc top_check_placement {step} {
 # SRAM's pin edge.
 #
 # A cell stands on a row when the row nearest its lower edge spans it.
-proc top_move_to_rows {step} {
+# With fenced_only, cells of no fence stay where they are: while the fences
+# hold, the nearest row may lie in another fence's region, where such a
+# cell may not stand (round 15's first legalization failed on 21 glue cells
+# moved so), and the legalizer finds them a place itself.
+proc top_move_to_rows {step {fenced_only 0}} {
   set block [ord::get_db_block]
   set rows_at {}
   set row_height 0
@@ -98,6 +102,8 @@ proc top_move_to_rows {step} {
     if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
       set boundary [lindex [[$group getRegion] getBoundaries] 0]
       set region [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+    } elseif {$fenced_only} {
+      continue
     }
     set width [$box getDX]
     set best {}
