@@ -47,17 +47,24 @@ tile-place: tile-floorplan
 		3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc 3_6_place_repair_timing.odb) \
 		bash -c '$(TILE_FLOW) place && $(TILE_FLOW) place_repair_timing'
 
+# From the tree on, each stage runs the flow's do- targets, which go by no
+# dates: a current stage touches its outputs, and the flow's own make would
+# then find every later step out of date and run it again.
 tile-cts: tile-place
-	$(TILE_FLOW) cts
+	$(call tile_stage,cts,$(TILE_STAMPS)/place.sha flow/tile/pre_cts.tcl flow/tile/post_cts.tcl,\
+		4_1_cts.odb 4_cts.odb 4_cts.sdc) $(TILE_FLOW) do-cts
 
 tile-grt: tile-cts
-	$(TILE_FLOW) grt
+	$(call tile_stage,grt,$(TILE_STAMPS)/cts.sha,5_1_grt.odb 5_1_grt.sdc route.guide) $(TILE_FLOW) do-grt
 
 tile-route: tile-grt
-	$(TILE_FLOW) route
+	$(call tile_stage,route,$(TILE_STAMPS)/grt.sha,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc) \
+		$(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 tile-final: tile-route
-	$(TILE_FLOW) finish
+	$(call tile_stage,final,$(TILE_STAMPS)/route.sha,6_1_fill.odb 6_1_fill.sdc \
+		6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc 6_1_merged.gds 6_final.gds) \
+		$(TILE_FLOW) do-finish do-gds
 
 # VIEWS
 # Each view is rebuilt only when the routed tile or its own script changes.
