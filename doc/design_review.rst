@@ -47,8 +47,11 @@ the last column.
        and left 5,037 violations, three at the SRAM and 4,984 in the stage
        B fields, 3,932 in column 1's, where its global route overflowed.
        Round 14 (``runs/top_route_06.rst``, branch ``tile-pins``) spreads
-       the tile's pins over its whole edge: 13 overflow, none in a field;
-       its detailed route decides (open).
+       the tile's pins over its whole edge: 13 overflow, none in a field.
+       Its detailed route left 1,024 violations, 947 of the spine's 990
+       within 1.5 um of six M7 straps' via stacks, where the buses enter
+       the tiles' pin fields; round 15 takes those six straps' stacks out
+       of the spine (``runs/top_route_07.rst``) (open).
    * - R2
      - Per-column chains cannot balance: P3 holds the 1,280 threshold flops
        and P0 none, about 15% apart against a 1% limit.
@@ -262,5 +265,32 @@ the last column.
        round 13's global route by 94.7 ps, since the table's clock gates
        check the enable against a clock 240 ps ahead of the registers'. The
        table now registers the write in P3 before the gates (RTL after the
-       freeze, bench, coverage and mutants passing; open until a round with
-       it is routed).
+       freeze, bench, coverage and mutants passing). Round 14, routed with
+       it: no path into the batch table is among the 34 endpoints that
+       missed setup at SS in an STA session with its extracted parasitics
+       (``runs/top_route_07.rst``).
+   * - S11
+     - The engine's state (event input idle, batch table not busy, release
+       queue empty) was gathered by a glue gate at the top, which no fence
+       holds. Round 14's placer put it beside P3, so the stop decision ran
+       from P0 to P3 and back to the sequencer in P1, about 590 um in one
+       cycle: -164.3 ps at sign-off, the worst setup path.
+     - medium
+     - The sequencer gathers the state itself, so the gate stands in P1's
+       fence (RTL after the freeze, commit 47de206, function unchanged).
+     - Bench 10 of 10, coverage 100% of lines and branches, mutants 30 of
+       30 and 20 of 20 on that RTL. Round 15 carries it (open until routed).
+   * - S12
+     - The tile's timing view gives each output one clock-to-output arc,
+       built on the tile's latest clock path, so the top's timing reads a
+       path from an early tile flop as longer than it is. Round 14 met hold
+       with the views and missed it by 38.3 ps at FF in flat timing
+       (``scripts/flat_timing.py``), from a tile's last scan flop into the
+       lockup latch after it.
+     - medium
+     - The flow's constraints take 20% off the tiles' data arcs on early
+       paths, so that the flow's hold repair covers these paths; sign-off's
+       modes are unchanged, and flat timing judges the result.
+     - On round 14's database and views the derate gives -26.4 ps on that
+       path where flat timing gives -38.3 ps. Round 15 carries it (open
+       until routed and judged in flat timing).
