@@ -178,6 +178,65 @@ On the branch ``round15`` (from ``tile-pins``, the main line merged):
 - One proc moves cells off the rows, inside their fence's region for a
   fenced cell (commit 88c01d2), in place of two.
 
-The tile and the top are built again from synthesis on this branch, in a
-build folder of their own (``build_t2``); their figures follow below as
-the runs reach them.
+- The flow's constraints take 20% off the tiles' data arcs on early
+  paths (commit 2dc6ea9; see flat timing below).
+
+Round 14: own checks
+--------------------
+
+``make flat-timing`` on round 14's final netlist and sign-off SPEFs, with
+the re-pinned tile's netlist and SPEFs (``scripts/flat_timing.py``)::
+
+    func SS FAIL: setup_wns_ps -164.3
+    func SS FAIL: hold_wns_ps -31.6
+    shift SS FAIL: hold_wns_ps -61.8
+    func FF FAIL: setup_wns_ps -32.0
+    func FF FAIL: hold_wns_ps -38.3
+    FLAT TIMING FAIL
+
+Setup and the shift hold equal sign-off's. The func hold does not: flat,
+the worst is a tile's last scan flop into the lockup latch after its
+chain (``u_tile_1/...row[53]`` to ``scan_lockup_8_1``, -38.3 ps at FF),
+where sign-off, reading the tile's views, met hold. The tile's view gives
+each output one clock-to-output arc built on the tile's latest clock path:
+at FF its clock pin reaches the earliest flop in 118 ps and the latest in
+162 ps, and the scan flop at the chain's end is an early one. Unsetting
+the derates before ``write_timing_model`` changed no byte of the view, so
+the arcs carry no derate of their own. The flow's constraints now take 20%
+off the tiles' data arcs on early paths; on round 14's database and views
+that gives -26.4 ps on the path above (0.85: -16.4 ps), against flat
+timing's -38.3 ps, and the hold repair to 20 ps covers the rest.
+``scripts/check_slvt.py``: tile 14.0%, the top's own cells 17.4%, 14.4%
+with the tiles (264,258 standard cells), within 35%.
+
+Round 15's tile
+---------------
+
+``make tile-views`` on the branch at commit e443d41 (M5 offset, setup
+margin), 8 threads, in ``build_t2``: detailed route 5,178, 600, 400, 22,
+3, 3, 0 violations in 1 h 25 min. ``signoff run signoff/adt_tile.toml -j
+4`` on it::
+
+    PASS  ir           0.188% (VDD), 0.178% (VSS) (at most 0.4)
+    PASS  slack        45 of 45: setup +10.1 ps (SS), hold +7.5 ps (FF)
+    FAIL  electrical   16 of 19 items passed
+          fail slew/func/FF: 15 pins over; worst _38924_/A 0.3249 ns (at most 0.32)
+    SIGNOFF FAIL adt_tile (not signed off): 25 passed; failed: electrical
+
+The offset straps mend the drop (0.42% and 0.44% before) and the margin
+the setup (-4.5 ps before). The 15 pins over the slew limit at FF, by 5 ps
+at most, all hang on one requantizer select net of fanout 98 and 67 um,
+driven by a BUFx10 in LVT that the placement's repair put there. Swapping
+that driver to SLVT on the routed tile (a hook before the final report,
+tried once and taken out again) left 6 pins over, so the tile stays as
+routed; a slew margin in the tile's repair is the next step, and it needs
+the tile built again. The top's round 15 uses this tile's views.
+
+Twice, ``make tile-views`` on the finished tile ran the tree, global route
+and detailed route again: a current stage touches its outputs, and the
+flow's own make then found every later step out of date, since the tile's
+steps from the tree on went by dates. They were stopped in the detailed
+route; the files they had written again had the same sizes as before, and
+the final results and views were those judged above. The tile's stages
+from the tree on are now kept by hash and run the flow's do- targets
+(commit 62aa8a5).
