@@ -11,29 +11,32 @@ IEEE 1149.1 TAP.
 
 ![The top's own wiring on M2 to M7, round 5 routed](runs/img/top_route_02.png)
 
-The design is **not signed off** as a whole. The tile (`adt_tile`) is
-routed and signed off: `signoff run` in full gave `SIGNOFF PASS adt_tile`
-on the layout built at commit 296929d, and again on the same layout with
-the RTL of 463ee59 (`runs/tile_route_01.rst`). The top (`adt_top`) has
-been taken from synthesis to GDS three times (rounds 5, 12b and 13) and
+The design is **not signed off** as a whole. The tile (`adt_tile`) as
+first built, with its pins in groups, was signed off: `SIGNOFF PASS
+adt_tile` at commit 296929d and again with the RTL of 463ee59
+(`runs/tile_route_01.rst`). The tile that the flow builds now has its pins
+spread over its whole spine-facing edge (rounds 14 and 15) and misses its
+own sign-off on one item: 15 pins over the slew limit at FF, by 5 ps at
+most, on one net (`runs/top_route_07.rst`). The top (`adt_top`) has been
+taken from synthesis to GDS four times (rounds 5, 12b, 13 and 14) and
 judged by `signoff run` in full, each `SIGNOFF FAIL adt_top` with the
-misses listed in `signoff/pending`. Round 13 (`runs/top_route_05.rst`)
-mends the pockets' placement: the global placer had spread P1's and P3's
-cells over their SRAMs, and the legalizer then packed them at the weight
-SRAM's pin edge's ends, where round 12b's detailed route left 4,680 of its
-7,595 violations. Round 13's route left 5,037, three of them at the weight
-SRAM and 4,984 in the spine's stage B fields, 3,932 of those in column 1's
-field, where its global route still overflowed. Round 14
-(`runs/top_route_06.rst`) tries a tile with its pins spread over its whole
-spine-facing edge, on the branch `tile-pins`: its global route overflows 13
-times, none in a stage B field, at -4.1 ps setup and +10.0 ps hold, and its
-detailed route left 1,024 violations after eight passes (round 13:
-5,037; round 5: 1,280), most of them at the pockets' east edges in the
-spine; it has not yet been through the ECO, final step or sign-off; that tile misses its own
-sign-off by 4.5 ps of setup and 0.04 points of drop. The RTL was frozen at
-commit 5d98df5 and has changed since only as the specification's RTL freeze
-section lists, each change with its reason (commits cf66208, 463ee59 and
-0767181, each with bench, coverage and mutants passing).
+misses listed in `signoff/pending`. Round 14 (`runs/top_route_06.rst`,
+`runs/top_route_07.rst`), the first with the spread pins: 19 checks pass,
+clocks among them; its router left 1,024 violations (round 13: 5,037),
+947 of the spine's 990 at six M7 straps' via stacks where the buses enter
+the tiles' pin fields; setup -164.3 ps at SS, on a glue gate that the
+placer had put 590 um of wire away; hold -9.2 ps (func) and -61.8 ps
+(shift); 107 DRC markers and 90 LVS shorts, all at those straps. Round 15
+(branch `round15`, merged here) carries the fixes: the six straps pass
+without stacks in the spine, the glue gate moves into the sequencer (RTL
+after the freeze, commit 47de206), setup and hold are repaired with
+margins, and the flow's constraints cover hold on the tiles' outputs,
+which flat timing showed 38.3 ps short where sign-off met it. Round 15 was
+still being built when this was written (see Open items). The RTL was
+frozen at commit 5d98df5 and has changed since only as the
+specification's RTL freeze section lists, each change with its reason
+(commits cf66208, 463ee59, 0767181 and 47de206, each with bench, coverage
+and mutants passing).
 
 ## Targets and results
 
@@ -43,23 +46,23 @@ section lists, each change with its reason (commits cf66208, 463ee59 and
 | latency, identical for every event | at most 560 | 539 | signoff bench, every run, commits 5d98df5 and cf66208 |
 | BIST through the TAP | at most 30,000 cycles | 6,611 | signoff bench, `bist` run, commits 5d98df5 and cf66208 |
 | line and branch coverage | 90% | 100%, 100% | signoff coverage at the top, commits 5d98df5 and cf66208 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top) | signoff mutants at the top, commits 5d98df5 and cf66208 |
-| tile setup and hold, every mode | 0 ps or better | SS setup +0.9 ps, FF hold +7.5 ps | `runs/tile_route_01.rst` |
-| tile IR drop | 0.4% | 0.27% (VSS), 0.24% (VDD) | `runs/tile_route_01.rst` |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top, commits 5d98df5 and cf66208); 30 of 30, 20 of 20 (commits 0767181 and 47de206) | signoff mutants at the top, `runs/top_route_05.rst`, `runs/top_route_07.rst` |
+| tile setup and hold, every mode | 0 ps or better | SS setup +0.9 ps, FF hold +7.5 ps (first tile); +10.1 ps, +7.5 ps (round 15's tile) | `runs/tile_route_01.rst`, `runs/top_route_07.rst` |
+| tile IR drop | 0.4% | 0.27% (VSS), 0.24% (VDD) (first tile); 0.178%, 0.188% (round 15's tile) | `runs/tile_route_01.rst`, `runs/top_route_07.rst` |
 | tile DRC, LVS | no class beyond a stock block's, clean | pass, pass | `runs/tile_route_01.rst` |
 | tile cells | about 24,000 (limit 72,000) | 25,297 synthesized | `runs/tile_place_01.rst` |
 | tile utilization at floorplan | 58% of the L | 58.0% | `runs/tile_place_01.rst` |
-| SLVT share | at most 35% a level | tile 13.9% (routed); top 22.1% of its own cells, 14.9% with the tiles (round 5, routed) | `scripts/check_slvt.py`, `runs/top_route_02.rst` |
-| whole design | about 205,000 instances | 263,253 standard cells (30,277 of the top's own, 29,122 a tile, fill and taps left out) and 3 SRAMs, round 5 routed | `scripts/check_slvt.py`, `runs/top_route_02.rst` |
+| SLVT share | at most 35% a level | tile 13.9% (routed); top 22.1% of its own cells, 14.9% with the tiles (round 5, routed); round 14 routed: tile 14.0%, top 17.4%, 14.4% with the tiles | `scripts/check_slvt.py`, `runs/top_route_02.rst`, `runs/top_route_07.rst` |
+| whole design | about 205,000 instances | 263,253 standard cells (30,277 of the top's own, 29,122 a tile, fill and taps left out) and 3 SRAMs, round 5 routed; 264,258 (32,074 and 29,023), round 14 routed | `scripts/check_slvt.py`, `runs/top_route_02.rst`, `runs/top_route_07.rst` |
 | tile scan chains | 8, within one flop | 498 and 499, shift simulation passes on the routed netlist | `scripts/scan_shift.py` |
 | top cells of its own | 23,000 planned (limit 39,000) | 22,886 synthesized | `runs/top_route_01.rst` |
 | top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches, round 5; 1,191 to 1,193 (0.17%), round 13; shift simulation passes on both rounds' routed netlists | `runs/top_route_02.rst`, `runs/top_route_05.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
-| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps | `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_06.rst` |
-| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations (open) | `runs/top_route_02.rst` to `runs/top_route_06.rst` |
-| top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS), estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst` |
+| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps; round 14 routed (no ECO): setup -164.3 ps (SS), hold -9.2 ps (func, FF), -61.8 ps (shift, SS), and flat -38.3 ps (func, FF) | `runs/top_route_02.rst`, `runs/top_route_04.rst` to `runs/top_route_07.rst` |
+| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off (open) | `runs/top_route_02.rst` to `runs/top_route_07.rst` |
+| top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS); round 14 routed: 1.32% (VDD), 1.39% (VSS); estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst`, `runs/top_route_07.rst` |
 | top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527; round 13 routed: 211, 436, 410, 405 against 583 (M4 and M6 no longer held back) | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst`, `runs/top_route_05.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (first tile), SIGNOFF FAIL on electrical (round 15's tile, 25 checks pass); top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them; round 14: 19, clocks among them) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_07.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
 views and abstract models, so the top's timing is an estimate.
@@ -69,53 +72,60 @@ views and abstract models, so the top's timing is an estimate.
 Every miss of the top's sign-off run is a row of `signoff/pending`, with
 its figure. In short:
 
-- Routing in the spine's stage B fields. With the pockets' placement
-  mended (round 13), the weight and spy SRAMs' pins route nearly clean,
-  and 4,984 of round 13's 5,037 violations lie in the spine, 3,932 of them
-  in column 1's stage B field, where the tile's 212 broadcast pins took 28
-  um of its edge and the global route's repair overflowed. Round 14 spreads
-  the tile's pins over the whole edge (branch `tile-pins`): 13 overflow,
-  none in a field. Its detailed route decides; its tile must then meet its
-  own sign-off again (setup -4.5 ps inside the tile, drop 0.42% and 0.44%
-  against 0.4%), and the branch joins the main line only then.
-- Timing at the top. Round 13, routed and judged without the ECO, misses
-  setup by 320.8 ps (158 endpoints, on broadcast nets through column 1's
-  field, where the router detoured), the scan outputs by 146.7 ps, hold by
-  37.2 ps (func) and 73.6 ps (shift), with 176 pins over the slew limit;
-  these rest on parasitics of wires that still hold the router's
-  violations. The batch-table write from P0 to P3's clock gates (-192.9
-  ps in round 12b, -94.7 ps at round 13's global route) is registered in P3
-  since commit 0767181, which round 14 carries. The scan inputs' paths into
-  register-port registers outside shift take reg_clk's period as their
-  bound since commit 71a7294 (round 12b's worst path, -226.9 ps, was an
-  artefact of the crossing bound). Round 14 reached -4.1 ps setup and +10.0
-  ps hold at global route.
-- The timing ECO (`flow/scripts/top_eco.tcl`) now routes the whole routed
-  database globally before its repair and repairs the shift mode's hold
-  between clk and reg_clk as well. On round 12b's database it ran through
-  its repair and incremental global route, and on round 13's it repaired
-  setup from -320.8 to -35.0 ps (estimates on the changed nets), 770 cells
-  added and 2,244 nets to route again; it was stopped in its detailed
-  route to free the cores for round 14. It has not run to its end on any
-  database (`runs/top_route_05.rst`).
+- Round 15. Built from synthesis on the re-pinned tile with round 14's
+  fixes (`runs/top_route_07.rst`); placed, its clock tree being built when this was written.
+- Routing. Round 14 left 1,024 router violations, 947 of the spine's 990
+  within 1.5 um of six M7 straps' via stacks, where the buses enter the
+  tiles' pin fields, and sign-off's 107 DRC markers and 90 LVS shorts lie
+  there too. Round 15 takes those six straps' stacks out of the spine (the
+  drop on round 14's database went from 1.32% to at most 1.75%, with one
+  strap more cleared; limit 2%).
+- Timing at the top. Round 14, routed and judged without the ECO: setup
+  -164.3 ps at SS (103 endpoints; the engine state's glue gate, placed
+  beside P3, then the BIST's weight check, `ev_ready` from the core reset,
+  the BIST's writes into the weight SRAM, register-file reads), hold -9.2
+  ps (func, FF) and -61.8 ps (shift, reg_clk to clk), 119 pins over the
+  slew limit (0.676 ns at most, a net routed twice its span). Round 15
+  moves the glue gate into the sequencer (RTL after the freeze, 47de206),
+  repairs setup to 50 ps and hold to 20 ps, and keeps the hold check
+  between reg_clk and clk in the flow's constraints. `ev_ready` falls at
+  once with the asynchronous core reset through a gate; read from the
+  code, its path from the reset synchronizer is false for the rising edge
+  (the ready register is still clear then), but no exception is set for
+  it, since none has a proof or assertion yet.
+- Flat timing. Round 14 met hold with the tile's views and missed it by
+  38.3 ps at FF in flat timing, from the tiles' last scan flops into the
+  lockup latches after them: the view's clock-to-output arcs are built on
+  the tile's latest clock path (162 ps, against 118 ps to its earliest
+  flop at FF). The flow's constraints now take 20% off the tiles' data
+  arcs on early paths; round 15's flat timing decides.
+- The tile. Round 15's tile misses its own sign-off on 15 pins over the
+  slew limit at FF, by 5 ps at most, all on one requantizer select net;
+  an SLVT driver on the routed tile left 6. The tile's repair needs a slew
+  margin, and the tile a new build, which the top's views then follow.
+- The timing ECO (`flow/scripts/top_eco.tcl`) has not run to its end on
+  any database. On round 14's it repaired setup to 0 ps and hold to +10
+  ps (estimates), 757 cells added and 2,239 nets to route again; the
+  detailed route's first pass then counted 1,772,188 violations after 30
+  minutes and was stopped. Its global route of the whole database gives
+  every net new guides, which is the likely cause; not confirmed.
 - `signoff` cannot serve the L-shaped tile in two checks (placement padding,
   macro overlap; `scripts/check_l_overlap.py` stands in) and cannot take the
   tiles' scan inputs under `[[inserted]]` (equiv and rtl; the scan shift
   simulation stands in). These rows start with 'tool:'; each was tried again
-  with signoff 1.6d in round 13's full run and failed the same way.
+  with signoff 1.6d in round 14's full run and failed the same way.
 - One mutant survived at the top in the runs on the RTL of cf66208
-  (`adt_batch_table.sv`, `collect_valid[3]` inverted). The RTL of commit
-  0767181 changes that module, the draw changed with it, and all 30 of the
-  new draw were caught; the weakness of the bench that the old mutant showed
-  has not been mended. The code was read and this was not simulated: the inverted
-  output also feeds the register's hold path, so the stored bit alternates
-  every cycle, and the collection reads it at a fixed even distance from the
-  frame end, where it comes out right. No bench run has caught it.
-- The top's `levels` check failed in round 12b's full run because the
-  tile's sign-off report predated the RTL changes after the freeze, which
-  it counts among its inputs. The tile's `signoff run` was repeated on the
-  same layout with the RTL of 463ee59: `SIGNOFF PASS adt_tile`, 27 passed,
-  its figures equal to those recorded (`runs/tile_route_01.rst`).
+  (`adt_batch_table.sv`, `collect_valid[3]` inverted); later draws caught
+  all 30. For the RTL of 0767181 the fault cannot reach an output: the
+  collection reads slot s's valid bit only at frame cycle 102 + s, after a
+  frame end has reloaded the register; with an odd bit inverted at the
+  register's output the stored bit alternates each cycle and reads right
+  at that cycle (an even bit reads wrong at every collection). Probe simulations in a scratch copy (408
+  collections, 24 core resets and 52 RUN changes at varied cycles) never
+  read a slot at another cycle, and the mutated copy passed the bench. So
+  no bench can catch it; the reasoning was not proved formally.
+- The top's `levels` check fails while the tile's own sign-off report
+  says FAIL (round 14: the re-pinned tile of `runs/top_route_06.rst`).
 - `make signoff` from a clean checkout has not been run end to end.
 
 ## Own checks
