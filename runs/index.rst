@@ -204,3 +204,23 @@ Each run's record is beside this file.
      - 12, 13 after the repair
      - 1,024 router violations after eight passes (see record)
      - not read
+   * - top_route_07 (round 14 signed off)
+     - adab2e1
+     - adt_top
+     - GDS and full sign-off, no ECO
+     - -164.3 routed (sign-off)
+     - -4,065 routed (sign-off)
+     - -9.2 routed (sign-off, func); -38.3 flat
+     - 12, 13 after the repair
+     - sign-off: SIGNOFF FAIL, 19 passed; 107 DRC markers, 90 LVS shorts (see record)
+     - 5,129 (sign-off)
+   * - top_route_07 (round 15's tile)
+     - e443d41
+     - adt_tile
+     - GDS and full sign-off
+     - +10.1 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - not read
+     - clean; SIGNOFF FAIL on electrical, 25 passed (see record)
+     - 4,049.8 (sign-off)
