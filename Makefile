@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 include flow/tile/tile.mk
 include flow/top/top.mk
 
-.PHONY: all test ci model-check bench mutants coverage tile-views-early top-early signoff signoff-tile signoff-top own-checks handoff views clean
+.PHONY: all test ci model-check formal formal-fault bench mutants coverage tile-views-early top-early signoff signoff-tile signoff-top own-checks handoff views clean
 
 all: signoff
 
@@ -13,13 +13,30 @@ views: handoff
 # CHECKS ON EVERY LANDING
 test: ci
 
-ci: model-check bench coverage mutants tile-check tile-early top-early
+ci: model-check formal formal-fault bench coverage mutants tile-check tile-early top-early
 
 model-check:
 	python3 model/test_adt_model.py
 	python3 model/gen_cases.py --out build/ci/cases > /dev/null
 	diff -r build/ci/cases tests/cases
 	python3 scripts/bump_sources.py --check signoff/adt_top_bumps.toml
+
+# PROOFS
+# The proof must fail (sby's status 2, a failed assertion; an error or an
+# undecided proof is not enough) on a copy of the event input whose ready
+# register ignores the reset.
+formal:
+	cd tests/formal && sby -f -d $(CURDIR)/build/formal/ev_ready_reset ev_ready_reset.sby
+
+FORMAL_FAULT := build/formal/fault
+formal-fault:
+	rm -rf $(FORMAL_FAULT) && mkdir -p $(FORMAL_FAULT)
+	sed "s/ready_reg      <= 1'b0;/ready_reg      <= ready_next;/" rtl/top/adt_event_input.sv > $(FORMAL_FAULT)/adt_event_input.sv
+	! cmp -s rtl/top/adt_event_input.sv $(FORMAL_FAULT)/adt_event_input.sv
+	cp tests/formal/icg_model.sv tests/formal/ev_ready_reset.sv $(FORMAL_FAULT)/
+	sed -e 's#^\.\./\.\./rtl/top/adt_event_input.sv#adt_event_input.sv#' -e 's#^\.\./\.\./#$(CURDIR)/#' \
+		tests/formal/ev_ready_reset.sby > $(FORMAL_FAULT)/ev_ready_reset.sby
+	cd $(FORMAL_FAULT) && { sby -f -d run ev_ready_reset.sby; test $$? -eq 2; }
 
 bench:
 	signoff run signoff/adt_top.toml --only lock,design,bench --out build/ci/top_bench

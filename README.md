@@ -89,10 +89,12 @@ its figure. In short:
   moves the glue gate into the sequencer (RTL after the freeze, 47de206),
   repairs setup to 50 ps and hold to 20 ps, and keeps the hold check
   between reg_clk and clk in the flow's constraints. `ev_ready` falls at
-  once with the asynchronous core reset through a gate; read from the
-  code, its path from the reset synchronizer is false for the rising edge
-  (the ready register is still clear then), but no exception is set for
-  it, since none has a proof or assertion yet.
+  once with the asynchronous core reset through a gate; its path from the
+  reset synchronizer's register is false, which `tests/formal/` proves
+  (`make formal`), and the func and bist modes now say so. In capture,
+  where test mode passes the reset pin through, the pin's path to
+  `ev_ready` (-103.3 ps in round 14) has no exception: it is false only
+  while a reset spans a clock edge, which the proof does not cover.
 - Flat timing. Round 14 met hold with the tile's views and missed it by
   38.3 ps at FF in flat timing, from the tiles' last scan flops into the
   lockup latches after them: the view's clock-to-output arcs are built on
@@ -139,6 +141,7 @@ period, a wrong SPEF, a 5% limit, a cell moved into an L).
 | scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass, 498 and 499, spread 0.20%; top: pass on round 13's routed netlist, 1,191 to 1,193, spread 0.17% (round 5: 1,185 to 1,187) |
 | no control output unknown after reset | `scripts/four_state.py` (Icarus) | tile: pass; top: pass on round 5's routed netlist with the routed tile |
 | flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | fail on round 5, as the top's own timing: setup -937.3 ps, hold -294.7 ps (func, SS); shift at SS: hold -488.4 ps, `check_setup` clean since `scan_en` takes the scan inputs' budget once its case is lifted |
+| `ev_ready` low in the cycle after any edge that finds the core reset asserted (the reason for its false path) | `tests/formal/ev_ready_reset.sby` (SymbiYosys, k-induction) | pass (CI); fails on a ready register that ignores the reset |
 | bump feed points equal their generator's output | `scripts/bump_sources.py --check` | pass (CI) |
 | SLVT share a level | `scripts/check_slvt.py` | pass: tile 13.9%, top 22.1% of its own cells (round 5, routed) |
 | tile utilization, keep-outs, pins, layers, chains, supplies | `scripts/check_floorplan.tcl` | pass (CI) |
@@ -156,8 +159,9 @@ paths, so no clock-slew check of our own applies.
 The project needs these installed tools: `signoff` (the sign-off command;
 only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in
 `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD,
-Verilator 5, Icarus Verilog, KLayout, Python 3, and a Python with KLayout's
-module (`$PYTHON_EXE`) for the top's GDS step.
+Verilator 5, Icarus Verilog, KLayout, SymbiYosys (`sby`) with Yices for
+the proof, Python 3, and a Python with KLayout's module (`$PYTHON_EXE`) for
+the top's GDS step.
 
 ## Use
 
@@ -166,7 +170,8 @@ The test command, which `.ci/run` calls:
     make test
 
 It runs the reference model's own tests and checks that the committed cases
-equal the generator's output, then `signoff run --only lock,design,bench`,
+equal the generator's output, the proof behind the `ev_ready` exception
+and its run on a broken copy, then `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at the top, the tile's flow through placement with the
 floorplan and scan check (`scripts/check_floorplan.tcl`), and
 `signoff run --early` on the placed tile and on the top's synthesized
@@ -197,7 +202,7 @@ of a running round.
 | folder | holds |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package, wrappers), `tile/`, `top/`, `models/` (SRAM simulation models) |
-| `tb/`, `model/`, `tests/cases/` | bench, reference model, generated cases |
+| `tb/`, `model/`, `tests/cases/`, `tests/formal/` | bench, reference model, generated cases, proof |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configuration and the project's Tcl hooks |
 | `scripts/` | own checks |
