@@ -209,6 +209,37 @@ timing's -38.3 ps, and the hold repair to 20 ps covers the rest.
 ``scripts/check_slvt.py``: tile 14.0%, the top's own cells 17.4%, 14.4%
 with the tiles (264,258 standard cells), within 35%.
 
+The reset's path to ``ev_ready``
+--------------------------------
+
+``ev_ready`` is the ready register ANDed with the core reset, so that it
+falls at once when the reset is asserted. Round 14's second-worst miss
+(-131.1 ps, func, SS) ran from the core reset synchronizer's register
+through the reset's distribution to that gate. When the synchronizer
+releases the reset at a clock edge, the ready register, reset
+synchronously, is cleared at that same edge, so ``ev_ready`` does not
+change. ``tests/formal/ev_ready_reset.sby`` proves, by k-induction on the
+synchronizer and the event input (test mode off, the clock-gating cell
+passing every edge, which leaves the property's registers unchanged), that
+``ev_ready`` is low in the cycle after every edge that finds the reset
+asserted::
+
+    SBY [ev_ready_reset] summary: successful proof by k-induction.
+    SBY [ev_ready_reset] DONE (PASS, rc=0)
+
+On a copy whose ready register ignores the reset (``make formal-fault``)::
+
+    SBY [run] summary:   failed assertion ev_ready_reset._witness_.assert_238 at ev_ready_reset.sv:68.7-68.26
+    SBY [run] DONE (FAIL, rc=2)
+
+The func and bist modes now false-path the synchronizer's register to
+``ev_ready`` (commit 3e0f701). In an STA session on round 14's database
+without parasitics, the path then starts at the ready register itself.
+Capture mode, in which test mode passes the reset pin through, keeps its
+miss from the pin (-103.3 ps): that path is false only while a reset spans
+a clock edge, which the proof does not cover. The flow's constraints do
+not carry the exception yet, since round 15 was running on them.
+
 Round 15's tile
 ---------------
 
