@@ -95,6 +95,11 @@ its figure. In short:
   where test mode passes the reset pin through, the pin's path to
   `ev_ready` (-103.3 ps in round 14) has no exception: it is false only
   while a reset spans a clock edge, which the proof does not cover.
+- The BIST's weight check runs from the BIST in P2 to the compare in the
+  weight SRAM's wrapper in P1 and back to the BIST's fail flag in one
+  cycle: -142.9 ps at SS in round 14's sign-off report, the next path
+  after the worst. Registering the compare in P1 (an RTL change after the
+  freeze, with the BIST's end a cycle later) is the candidate; not made.
 - Flat timing. Round 14 met hold with the tile's views and missed it by
   38.3 ps at FF in flat timing, from the tiles' last scan flops into the
   lockup latches after them: the view's clock-to-output arcs are built on
