@@ -103,9 +103,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/adt_tile_ss.lib \
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_VIEWS)/adt_tile_ff.lib \
                         $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 
-# Hold is repaired to 20 ps: round 14, repaired to 10 ps at global route
-# (+10.0 ps), routed to -9.2 ps at FF (24 endpoints) and -8.6 ps at SS.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 10 ps. Round 14, so repaired (+10.0 ps at global
+# route), routed to -9.2 ps at FF on 24 endpoints; at 20 ps, round 15's
+# repair after the tree found 7,135 endpoints (round 14: 3,564), most of
+# them scan inputs, and stopped at the buffer limit (RSZ-0060) after 6,575.
+export HOLD_SLACK_MARGIN = 10
 
 # Setup is repaired to 50 ps after the tree and at global route. Routed,
 # round 14 lost up to 160 ps against its global route (-4.1 to -164.3 ps
