@@ -169,8 +169,12 @@ On the branch ``round15`` (from ``tile-pins``, the main line merged):
   fence; the function is unchanged. ``signoff run --only
   lock,design,bench,coverage,mutants`` on it: bench 10 of 10, coverage
   100% of 707 lines and 297 branches, mutants 30 of 30 and 20 of 20.
-- Setup repaired to a 50 ps margin and hold to 20 ps after the tree and
-  at global route (commits cedcf4d, eaff709).
+- Setup repaired to a 50 ps margin after the tree and at global route
+  (commit cedcf4d). Hold was raised to 20 ps too (commit eaff709), and
+  round 15's repair after the tree then met 7,135 endpoints with hold
+  misses (round 14: 3,564), most of them scan inputs, and stopped at the
+  buffer limit (RSZ-0060) after 6,575 buffers; it is back at 10 ps
+  (commit 536927e), and round 15 ran again from synthesis.
 - The flow's constraints keep the hold check between reg_clk and clk
   (commit 423d218), which the shift mode has, so the flow repairs it; the
   ECO's separate shift-hold repair goes.
@@ -205,7 +209,7 @@ the derates before ``write_timing_model`` changed no byte of the view, so
 the arcs carry no derate of their own. The flow's constraints now take 20%
 off the tiles' data arcs on early paths; on round 14's database and views
 that gives -26.4 ps on the path above (0.85: -16.4 ps), against flat
-timing's -38.3 ps, and the hold repair to 20 ps covers the rest.
+timing's -38.3 ps; the hold repair's 10 ps and the routed result decide.
 ``scripts/check_slvt.py``: tile 14.0%, the top's own cells 17.4%, 14.4%
 with the tiles (264,258 standard cells), within 35%.
 

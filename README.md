@@ -87,7 +87,8 @@ its figure. In short:
   ps (func, FF) and -61.8 ps (shift, reg_clk to clk), 119 pins over the
   slew limit (0.676 ns at most, a net routed twice its span). Round 15
   moves the glue gate into the sequencer (RTL after the freeze, 47de206),
-  repairs setup to 50 ps and hold to 20 ps, and keeps the hold check
+  repairs setup to 50 ps (hold stays at 10 ps: at 20 ps the repair after
+  the tree stopped at its buffer limit), and keeps the hold check
   between reg_clk and clk in the flow's constraints. `ev_ready` falls at
   once with the asynchronous core reset through a gate; its path from the
   reset synchronizer's register is false, which `tests/formal/` proves
