@@ -193,6 +193,7 @@ Other targets:
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each, and the own checks |
 | `make views` | the hand-off views of both levels in `build/handoff` |
 | `make coverage` | line and branch coverage of the bench |
+| `make formal`, `make formal-fault` | the proof behind `ev_ready`'s false path, and its run on a broken copy, which must fail |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage
 runs again only when its inputs' content changes (`scripts/stage.py`): a
