@@ -224,3 +224,13 @@ Each run's record is beside this file.
      - not read
      - clean; SIGNOFF FAIL on electrical, 25 passed (see record)
      - 4,049.8 (sign-off)
+   * - top_route_07 (round 15)
+     - 536927e
+     - adt_top
+     - global route; detailed route running
+     - -518.7 before the repair, +29.5 after
+     - not read
+     - +6.2 after the global route's repair
+     - 2, 2 after the repair (no track there)
+     - not yet
+     - not read

@@ -275,3 +275,37 @@ route; the files they had written again had the same sizes as before, and
 the final results and views were those judged above. The tile's stages
 from the tree on are now kept by hash and run the flow's do- targets
 (commit 62aa8a5).
+
+Round 15 at global route
+------------------------
+
+``make top-final TOP_ECO=none TOP_WORK=build_t2/top15`` on the branch
+``round15`` at commit 536927e, from synthesis, with round 15's tile views.
+Two earlier starts stopped: the first legalization failed on 21 glue cells
+that the unified row move had put on rows inside a fence's region
+(DPL-0036; the move now takes only fenced cells there, commit a4153ba),
+and the repair after the tree stopped at its buffer limit with hold at 20
+ps (above). The floorplan cleared the six straps (``FLW-1174: 6 straps
+cleared of 763 vias and landing shapes``).
+
+=======================================  ==============  ==============
+global route                             round 14        round 15
+=======================================  ==============  ==============
+after the tree, setup / hold (ps)        -2.0 / +7.5     +50.6 / +8.9
+hold buffers after the tree              4,250           3,567
+overflow after the first route           12              2
+before the repair, setup / hold (ps)     -607.6 / -19.3  -518.7 / -12.2
+overflow after the repair                13              2
+after the repair, setup / hold (ps)      -4.1 / +10.0    +29.5 / +6.2
+=======================================  ==============  ==============
+
+The two overflowed gcells have no horizontal track at all: the die's south
+margin under column 2, on two scan nets of tile 6
+(``scripts/congestion_summary.py``). None lies in the spine.
+
+.. image:: img/top_route_07_r15_congestion.png
+
+(magenta: overflow where the gcell has no capacity; the red marks along
+the spine are stage B's fixed cells.) The detailed route started at 12 threads at 12:32 and was running when this
+record was written.
+

@@ -31,8 +31,9 @@ placer had put 590 um of wire away; hold -9.2 ps (func) and -61.8 ps
 without stacks in the spine, the glue gate moves into the sequencer (RTL
 after the freeze, commit 47de206), setup and hold are repaired with
 margins, and the flow's constraints cover hold on the tiles' outputs,
-which flat timing showed 38.3 ps short where sign-off met it. Round 15 was
-still being built when this was written (see Open items). The RTL was
+which flat timing showed 38.3 ps short where sign-off met it. Round 15's
+global route overflows in 2 gcells (no track there) at +29.5 ps setup and
++6.2 ps hold; its detailed route was running when this was written. The RTL was
 frozen at commit 5d98df5 and has changed since only as the
 specification's RTL freeze section lists, each change with its reason
 (commits cf66208, 463ee59, 0767181 and 47de206, each with bench, coverage
@@ -58,8 +59,8 @@ and mutants passing).
 | top cells of its own | 23,000 planned (limit 39,000) | 22,886 synthesized | `runs/top_route_01.rst` |
 | top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches, round 5; 1,191 to 1,193 (0.17%), round 13; shift simulation passes on both rounds' routed netlists | `runs/top_route_02.rst`, `runs/top_route_05.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
-| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps; round 14 routed (no ECO): setup -164.3 ps (SS), hold -9.2 ps (func, FF), -61.8 ps (shift, SS), and flat -38.3 ps (func, FF) | `runs/top_route_02.rst`, `runs/top_route_04.rst` to `runs/top_route_07.rst` |
-| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off (open) | `runs/top_route_02.rst` to `runs/top_route_07.rst` |
+| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps; round 14 routed (no ECO): setup -164.3 ps (SS), hold -9.2 ps (func, FF), -61.8 ps (shift, SS), and flat -38.3 ps (func, FF); round 15 at global route: +29.5 ps, +6.2 ps | `runs/top_route_02.rst`, `runs/top_route_04.rst` to `runs/top_route_07.rst` |
+| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off; round 15: 2 and 2 overflow (open) | `runs/top_route_02.rst` to `runs/top_route_07.rst` |
 | top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS); round 14 routed: 1.32% (VDD), 1.39% (VSS); estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst`, `runs/top_route_07.rst` |
 | top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527; round 13 routed: 211, 436, 410, 405 against 583 (M4 and M6 no longer held back) | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst`, `runs/top_route_05.rst` |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (first tile), SIGNOFF FAIL on electrical (round 15's tile, 25 checks pass); top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them; round 14: 19, clocks among them) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_07.rst` |
@@ -73,7 +74,11 @@ Every miss of the top's sign-off run is a row of `signoff/pending`, with
 its figure. In short:
 
 - Round 15. Built from synthesis on the re-pinned tile with round 14's
-  fixes (`runs/top_route_07.rst`); placed, its clock tree being built when this was written.
+  fixes (`runs/top_route_07.rst`). At global route: 2 overflowed gcells
+  after the repair (round 14: 13), both at the die's south margin where no
+  track exists, setup +29.5 ps and hold +6.2 ps (round 14: -4.1 and
+  +10.0). Its detailed route was running when this was written; the ECO,
+  final step and sign-off follow it.
 - Routing. Round 14 left 1,024 router violations, 947 of the spine's 990
   within 1.5 um of six M7 straps' via stacks, where the buses enter the
   tiles' pin fields, and sign-off's 107 DRC markers and 90 LVS shorts lie
