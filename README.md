@@ -186,7 +186,7 @@ and its run on a broken copy, then `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at the top, the tile's flow through placement with the
 floorplan and scan check (`scripts/check_floorplan.tcl`), and
 `signoff run --early` on the placed tile and on the top's synthesized
-netlist. It took 30 minutes on this machine, shared with two flow runs (commit cd51aea).
+netlist. It took 21 minutes on this machine, beside a top run's clock tree and global route (commit d611408).
 
 Other targets:
 
