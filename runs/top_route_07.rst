@@ -41,8 +41,9 @@ top_work=build_tp/top14`` with signoff 1.6d::
 
 Against round 13 (``runs/top_route_05.rst``): clocks now pass (round 13's
 port skew failed on column 1's stage B field, 74.2 ps against 47.1 ps),
-and the router's violations fell from 5,037 to 1,024, LVS's shorts from
-78 to 90 with them (most of them at the six straps below). The timing
+and the router's violations fell from 5,037 to 1,024, while LVS found 90
+shorts against 78; 385 of the 448 short markers of sign-off's routing
+check lie within 1.6 um of the six straps below. The timing
 misses at SS in func:
 
 =========================================================  ==========  =========

@@ -26,11 +26,11 @@ clocks among them; its router left 1,024 violations (round 13: 5,037),
 947 of the spine's 990 at six M7 straps' via stacks where the buses enter
 the tiles' pin fields; setup -164.3 ps at SS, on a glue gate that the
 placer had put 590 um of wire away; hold -9.2 ps (func) and -61.8 ps
-(shift); 107 DRC markers and 90 LVS shorts, all at those straps. Round 15
+(shift); 107 DRC markers, all at those straps, and 90 LVS shorts. Round 15
 (branch `round15`, merged here) carries the fixes: the six straps pass
 without stacks in the spine, the glue gate moves into the sequencer (RTL
-after the freeze, commit 47de206), setup and hold are repaired with
-margins, and the flow's constraints cover hold on the tiles' outputs,
+after the freeze, commit 47de206), setup is repaired with a 50 ps
+margin, and the flow's constraints cover hold on the tiles' outputs,
 which flat timing showed 38.3 ps short where sign-off met it. Round 15's
 global route overflows in 2 gcells (no track there) at +29.5 ps setup and
 +6.2 ps hold; its detailed route was running when this was written. The RTL was
