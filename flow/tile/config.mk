@@ -65,3 +65,9 @@ export HOLD_SLACK_MARGIN = 10
 # -4.5 ps at SS (three endpoints in the MAC array, from the tag register),
 # and a tile's paths read a few ps worse in flat timing than alone.
 export SETUP_SLACK_MARGIN = 10
+
+# Slew and capacitance are repaired to 80% of their limits: round 15's tile,
+# repaired to the limits on global-route estimates, routed to 15 pins over
+# the slew limit at FF (0.325 ns against 0.32 ns), all on one net.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
