@@ -169,8 +169,12 @@ On the branch ``round15`` (from ``tile-pins``, the main line merged):
   fence; the function is unchanged. ``signoff run --only
   lock,design,bench,coverage,mutants`` on it: bench 10 of 10, coverage
   100% of 707 lines and 297 branches, mutants 30 of 30 and 20 of 20.
-- Setup repaired to a 50 ps margin and hold to 20 ps after the tree and
-  at global route (commits cedcf4d, eaff709).
+- Setup repaired to a 50 ps margin after the tree and at global route
+  (commit cedcf4d). Hold was raised to 20 ps too (commit eaff709), and
+  round 15's repair after the tree then met 7,135 endpoints with hold
+  misses (round 14: 3,564), most of them scan inputs, and stopped at the
+  buffer limit (RSZ-0060) after 6,575 buffers; it is back at 10 ps
+  (commit 536927e), and round 15 ran again from synthesis.
 - The flow's constraints keep the hold check between reg_clk and clk
   (commit 423d218), which the shift mode has, so the flow repairs it; the
   ECO's separate shift-hold repair goes.
@@ -205,9 +209,40 @@ the derates before ``write_timing_model`` changed no byte of the view, so
 the arcs carry no derate of their own. The flow's constraints now take 20%
 off the tiles' data arcs on early paths; on round 14's database and views
 that gives -26.4 ps on the path above (0.85: -16.4 ps), against flat
-timing's -38.3 ps, and the hold repair to 20 ps covers the rest.
+timing's -38.3 ps; the hold repair's 10 ps and the routed result decide.
 ``scripts/check_slvt.py``: tile 14.0%, the top's own cells 17.4%, 14.4%
 with the tiles (264,258 standard cells), within 35%.
+
+The reset's path to ``ev_ready``
+--------------------------------
+
+``ev_ready`` is the ready register ANDed with the core reset, so that it
+falls at once when the reset is asserted. Round 14's second-worst miss
+(-131.1 ps, func, SS) ran from the core reset synchronizer's register
+through the reset's distribution to that gate. When the synchronizer
+releases the reset at a clock edge, the ready register, reset
+synchronously, is cleared at that same edge, so ``ev_ready`` does not
+change. ``tests/formal/ev_ready_reset.sby`` proves, by k-induction on the
+synchronizer and the event input (test mode off, the clock-gating cell
+passing every edge, which leaves the property's registers unchanged), that
+``ev_ready`` is low in the cycle after every edge that finds the reset
+asserted::
+
+    SBY [ev_ready_reset] summary: successful proof by k-induction.
+    SBY [ev_ready_reset] DONE (PASS, rc=0)
+
+On a copy whose ready register ignores the reset (``make formal-fault``)::
+
+    SBY [run] summary:   failed assertion ev_ready_reset._witness_.assert_238 at ev_ready_reset.sv:68.7-68.26
+    SBY [run] DONE (FAIL, rc=2)
+
+The func and bist modes now false-path the synchronizer's register to
+``ev_ready`` (commit 3e0f701). In an STA session on round 14's database
+without parasitics, the path then starts at the ready register itself.
+Capture mode, in which test mode passes the reset pin through, keeps its
+miss from the pin (-103.3 ps): that path is false only while a reset spans
+a clock edge, which the proof does not cover. The flow's constraints do
+not carry the exception yet, since round 15 was running on them.
 
 Round 15's tile
 ---------------
