@@ -97,6 +97,15 @@ set_input_delay 0 -clock tck [get_ports trst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] ;# bound on the asynchronous reset pin
 set_false_path -hold -from [get_ports rst_n] ;# no hold check on an asynchronous pin
 
+# ev_ready falls at once with the core reset, through a gate on the
+# synchronizer's output. When the synchronizer releases the reset at a clock
+# edge, the ready register is cleared at that same edge, so ev_ready stays
+# low: its path from the synchronizer's register is false
+# (tests/formal/ev_ready_reset.sby proves the ready output low in the cycle
+# after every edge that finds the reset asserted). As in the func and bist
+# modes.
+set_false_path -from [get_cells {u_control/u_core_reset/hold_n*}] -to [get_ports ev_ready] ;# proved: ev_ready cannot change when the core reset releases
+
 set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n] ;# bound on the asynchronous reset pin
 set_false_path -hold -from [get_ports reg_rst_n] ;# no hold check on an asynchronous pin
 
