@@ -126,17 +126,23 @@ top-route: top-grt
 			$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell && \
 			test -s $(TOP_RESULTS)/5_3_fillcell.odb && $(TOP_FLOW) do-5_route do-5_route.sdc'
 
-# The timing ECO on the routed top (flow/scripts/top_eco.tcl) writes the
-# database that the flow's final report and GDS start from. TOP_ECO=none
-# passes the routed database on unchanged (flow/scripts/top_eco_none.tcl);
-# the script counts among the stage's inputs, so the two ways keep apart.
-TOP_ECO ?= repair
-ifeq ($(TOP_ECO),repair)
+# The timing ECO on the routed top writes the database that the flow's
+# final report and GDS start from. TOP_ECO=vt, the default, swaps cells
+# between threshold flavours on the routed wires, so that nothing is routed
+# again (flow/scripts/top_eco_vt.tcl). TOP_ECO=repair sizes and buffers and
+# routes the touched nets again (flow/scripts/top_eco.tcl); its detailed
+# route has not run to its end on any database. TOP_ECO=none passes the
+# routed database on unchanged (flow/scripts/top_eco_none.tcl). The script
+# counts among the stage's inputs, so the three ways keep apart.
+TOP_ECO ?= vt
+ifeq ($(TOP_ECO),vt)
+TOP_ECO_SCRIPT := flow/scripts/top_eco_vt.tcl
+else ifeq ($(TOP_ECO),repair)
 TOP_ECO_SCRIPT := flow/scripts/top_eco.tcl
 else ifeq ($(TOP_ECO),none)
 TOP_ECO_SCRIPT := flow/scripts/top_eco_none.tcl
 else
-$(error TOP_ECO is repair or none, not $(TOP_ECO))
+$(error TOP_ECO is vt, repair or none, not $(TOP_ECO))
 endif
 
 top-eco: top-route
