@@ -56,14 +56,17 @@ set_output_delay {*}$clk_edge -max 380 $result_outputs
 set_output_delay {*}$clk_edge -min 0 $result_outputs
 
 # SCAN PORTS
-# At the core period, with no outside delay, so that the chains are repaired
-# for hold. The tester's 3 ns budget at the 10 ns shift period is in
+# At the core period, so that the chains are repaired for hold, with the
+# event ports' budget that the func, capture and bist modes give the idle
+# scan ports (round 14's sign-off, after the threshold ECO, missed setup by
+# 9.3 ps from scan_in[5] in func, where the flow had timed it with no
+# outside delay). The tester's 3 ns budget at the 10 ns shift period is in
 # adt_top_shift.sdc.
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_edge -max 0 $scan_inputs
+set_input_delay {*}$clk_edge -max 425 $scan_inputs
 set_input_delay {*}$clk_edge -min 0 $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_edge -max 0 $scan_outputs
+set_output_delay {*}$clk_edge -max 425 $scan_outputs
 set_output_delay {*}$clk_edge -min 0 $scan_outputs
 
 # REGISTER PORT
