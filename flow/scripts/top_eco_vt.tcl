@@ -16,6 +16,11 @@
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+# The flow's constraints are read again, as after the tree, so that the
+# swaps answer the constraints as committed (the port budgets count from
+# the built tree's mean arrival).
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
 # Nets are renamed apart from cells before any extraction, as the final
 # step does (a SPEF names inner nodes NET:N).
 source [file join [file dirname [info script]] top_final_names.tcl]

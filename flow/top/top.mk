@@ -146,7 +146,7 @@ $(error TOP_ECO is vt, repair or none, not $(TOP_ECO))
 endif
 
 top-eco: top-route
-	$(call top_route_stage,eco,$(TOP_STAMPS)/route.sha $(TOP_ECO_SCRIPT) flow/scripts/top_final_names.tcl \
+	$(call top_route_stage,eco,$(TOP_STAMPS)/route.sha $(TOP_ECO_SCRIPT) constraints/adt_top.sdc flow/scripts/top_final_names.tcl \
 		flow/scripts/top_grt_layers.tcl flow/scripts/top_drt_layers.tcl \
 		flow/scripts/top_place_check.tcl,6_1_fill.odb 6_1_fill.sdc) \
 		bash -c '$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco && \
