@@ -52,6 +52,16 @@ if {$tile_mode ne "view"} {
 }
 set_load 5 [all_outputs]
 
+# FANOUT
+# The flow's repair splits nets of more than 32 loads. Round 15's tile
+# routed one requantizer select net of fanout 98 over the slew limit at FF
+# (15 pins, 0.3249 ns against 0.32), and a slew margin in the repair (round
+# 16) left 21 pins over on the same net: its routed wire, not the estimate
+# that the repair reads, sets its slew. The mode files do not bound fanout.
+if {$tile_mode eq "flow"} {
+  set_max_fanout 32 [current_design]
+}
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
