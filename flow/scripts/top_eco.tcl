@@ -7,7 +7,10 @@
 # Tried as far as the detailed route on rounds 12b, 13 and 14: on round
 # 14's database the router's first pass counted 1,772,188 violations after
 # 30 minutes and was stopped (runs/top_route_07.rst). The steps from the
-# detailed route on have not run to their end on any database.
+# detailed route on have not run to their end on any database. The
+# extraction below runs in this session, and an extraction rewrites the
+# wires of the database that it runs on (flow/scripts/top_eco_extract.tcl);
+# that is the likely cause of the router's count, not confirmed by a run.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc

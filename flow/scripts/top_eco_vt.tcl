@@ -21,16 +21,34 @@ load_design 5_route.odb 5_route.sdc
 # the built tree's mean arrival).
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
-# Nets are renamed apart from cells before any extraction, as the final
-# step does (a SPEF names inner nodes NET:N).
+# Nets are renamed apart from cells, as in the extraction's session and
+# the final step (a SPEF names inner nodes NET:N).
 source [file join [file dirname [info script]] top_final_names.tcl]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The parasitics come from flow/scripts/top_eco_extract.tcl, run before
+# this script in a session of its own: an extraction rewrites the wires of
+# the database that it runs on, which must not be written after it.
 set eco_spef $::env(RESULTS_DIR)/5_4_eco_vt.spef
-write_spef $eco_spef
+if {![file exists $eco_spef]} {
+  utl::error FLW 1185 "top eco vt: $eco_spef is missing"
+}
+
+# The swaps change no wire: the wires' encoding is summed before and after,
+# and the script stops if it differs.
+proc eco_wire_words {} {
+  set words 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr words [$wire length]
+    }
+  }
+  return $words
+}
+set eco_words [eco_wire_words]
+
 # A swap leaves the nets on the swapped cell's pins without their read
 # parasitics in the timer (on round 14's database, the worst setup slack
 # read -1307.9 ps after one round, and -132.3 ps with the same cells and
@@ -210,6 +228,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 1178 "top eco vt: standard cells by flavour (no fillers, taps or decaps): R [dict get $counts R], L [dict get $counts L], SL [dict get $counts SL]"
+
+set words [eco_wire_words]
+if {$words != $eco_words} {
+  utl::error FLW 1186 "top eco vt: the wires' encoding changed from $eco_words to $words words"
+}
+utl::info FLW 1187 "top eco vt: wires unchanged ($words words of encoding)"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -134,22 +134,29 @@ top-route: top-grt
 # route has not run to its end on any database. TOP_ECO=none passes the
 # routed database on unchanged (flow/scripts/top_eco_none.tcl). The script
 # counts among the stage's inputs, so the three ways keep apart.
+# The threshold ECO reads parasitics that a session of their own extracts
+# first (flow/scripts/top_eco_extract.tcl), since an extraction rewrites
+# the wires of the database that it runs on.
 TOP_ECO ?= vt
 ifeq ($(TOP_ECO),vt)
 TOP_ECO_SCRIPT := flow/scripts/top_eco_vt.tcl
+TOP_ECO_FIRST := $(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	test -s $(TOP_RESULTS)/5_4_eco_vt.spef &&
 else ifeq ($(TOP_ECO),repair)
 TOP_ECO_SCRIPT := flow/scripts/top_eco.tcl
+TOP_ECO_FIRST :=
 else ifeq ($(TOP_ECO),none)
 TOP_ECO_SCRIPT := flow/scripts/top_eco_none.tcl
+TOP_ECO_FIRST :=
 else
 $(error TOP_ECO is vt, repair or none, not $(TOP_ECO))
 endif
 
 top-eco: top-route
-	$(call top_route_stage,eco,$(TOP_STAMPS)/route.sha $(TOP_ECO_SCRIPT) constraints/adt_top.sdc flow/scripts/top_final_names.tcl \
+	$(call top_route_stage,eco,$(TOP_STAMPS)/route.sha $(TOP_ECO_SCRIPT) flow/scripts/top_eco_extract.tcl constraints/adt_top.sdc flow/scripts/top_final_names.tcl \
 		flow/scripts/top_grt_layers.tcl flow/scripts/top_drt_layers.tcl \
 		flow/scripts/top_place_check.tcl,6_1_fill.odb 6_1_fill.sdc) \
-		bash -c '$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco && \
+		bash -c '$(TOP_ECO_FIRST) $(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco && \
 			test -s $(TOP_RESULTS)/6_1_fill.odb'
 
 top-final: top-eco
