@@ -294,3 +294,39 @@ the last column.
      - On round 14's database and views the derate gives -26.4 ps on that
        path where flat timing gives -38.3 ps. Round 15 carries it (open
        until routed and judged in flat timing).
+   * - S13
+     - Every ECO on a routed database extracted parasitics in the session
+       that then routed or wrote it, and an extraction rewrites the nets'
+       wires in the database it runs on: round 14's sizing ECO met
+       1,772,188 router violations, a slew ECO on the tile 282,036, and the
+       first threshold ECO on round 15 wrote a layout with 34,251 markers
+       at sign-off's routing check (round 15 routed: 373 router violations).
+     - high
+     - The ECO's parasitics come from a session of their own that writes
+       no database (``flow/scripts/top_eco_extract.tcl``); the ECO on the
+       routed top swaps threshold flavours only, which moves no cell and no
+       wire, and stops if the wires' encoding changes (commits 67a8467,
+       7880f33).
+     - ``runs/top_route_08.rst``: the wire encoding summed after each step
+       (4,606,711 words until the extraction, 1,960,441 after it); round
+       15's ECO run again with the change: wires unchanged, and its final
+       database judged by ``signoff run``.
+   * - S14
+     - The flow's constraints timed the scan ports with no outside delay,
+       while the func, capture and bist modes give them the event ports'
+       425 ps, so the flow never repaired what sign-off timed there: round
+       15 missed setup from ``scan_in[4]`` by 86.7 ps, and into
+       ``scan_out[15]`` by 55.7 ps, in those modes (first reading, on the
+       damaged layout of S13).
+     - medium
+     - The flow's constraints give the scan ports 425 ps (commit 9480982).
+     - Open: no top has been built on it yet.
+   * - S15
+     - A requantizer select net of the tile, fanout 98, met the slew limit
+       on the repair's estimates and broke it on its routed wire: 15 pins
+       over at FF in round 15, 21 with a 20% slew margin in round 16.
+     - low
+     - The tile's flow constraints bound fanout at 32, so that the repair
+       splits the net before routing (commit 5ecb854).
+     - Round 17's tile: the repair split 42 nets with 393 buffers; its
+       sign-off decides (``runs/top_route_08.rst``).

@@ -234,3 +234,43 @@ Each run's record is beside this file.
      - 2, 2 after the repair (no track there)
      - not yet
      - not read
+   * - top_route_08 (threshold ECO tried on round 14)
+     - 67a8467
+     - adt_top
+     - ECO on the routed database (wires damaged by its extraction, see record)
+     - -164.3 before, -132.3 after (the ECO's reading)
+     - -4,176.7 before, -132.3 after (the ECO's reading)
+     - -9.2 before, -7.5 after (the ECO's reading)
+     - not read
+     - not judged (the run was stopped)
+     - not read
+   * - top_route_08 (round 15 routed)
+     - 536927e, ECO f6a8c31
+     - adt_top
+     - GDS and full sign-off, threshold ECO
+     - -86.7 (sign-off, a scan input); core paths met
+     - -174 (sign-off, 3 endpoints)
+     - -6.3 (func), -14.3 (shift), sign-off
+     - 2, 2 after the repair (no track there)
+     - @@DRCROW@@
+     - @@AREAROW@@
+   * - top_route_08 (round 16's tile)
+     - 99dbb0d
+     - adt_tile
+     - GDS and full sign-off
+     - +15.5 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - not read
+     - clean; SIGNOFF FAIL on record, electrical open (21 pins at FF)
+     - 4,050.1 (sign-off)
+   * - top_route_08 (round 17's tile)
+     - 5ecb854
+     - adt_tile
+     - detailed route running (2 violations held in its later passes)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not yet
+     - not read

@@ -15,26 +15,28 @@ The design is **not signed off** as a whole. The tile (`adt_tile`) as
 first built, with its pins in groups, was signed off: `SIGNOFF PASS
 adt_tile` at commit 296929d and again with the RTL of 463ee59
 (`runs/tile_route_01.rst`). The tile that the flow builds now has its pins
-spread over its whole spine-facing edge (rounds 14 and 15) and misses its
-own sign-off on one item: 15 pins over the slew limit at FF, by 5 ps at
-most, on one net (`runs/top_route_07.rst`). The top (`adt_top`) has been
-taken from synthesis to GDS four times (rounds 5, 12b, 13 and 14) and
-judged by `signoff run` in full, each `SIGNOFF FAIL adt_top` with the
-misses listed in `signoff/pending`. Round 14 (`runs/top_route_06.rst`,
-`runs/top_route_07.rst`), the first with the spread pins: 19 checks pass,
-clocks among them; its router left 1,024 violations (round 13: 5,037),
-947 of the spine's 990 at six M7 straps' via stacks where the buses enter
-the tiles' pin fields; setup -164.3 ps at SS, on a glue gate that the
-placer had put 590 um of wire away; hold -9.2 ps (func) and -61.8 ps
-(shift); 107 DRC markers, all at those straps, and 90 LVS shorts. Round 15
-(branch `round15`, merged here) carries the fixes: the six straps pass
-without stacks in the spine, the glue gate moves into the sequencer (RTL
-after the freeze, commit 47de206), setup is repaired with a 50 ps
-margin, and the flow's constraints cover hold on the tiles' outputs,
-which flat timing showed 38.3 ps short where sign-off met it. Round 15's
-global route overflows in 2 gcells (no track there) at +29.5 ps setup and
-+6.2 ps hold; its detailed route was running when this was written. The RTL was
-frozen at commit 5d98df5 and has changed since only as the
+spread over its whole spine-facing edge (rounds 14 to 17); round 15's
+misses its own sign-off on 15 pins over the slew limit at FF, by 5 ps at
+most, on one requantizer select net of fanout 98, and round 16's, with a
+slew margin in the repair, on 21 pins of the same net. Round 17's tile
+bounds fanout at 32 in the flow (`runs/top_route_08.rst`). The top
+(`adt_top`) has been taken from synthesis to GDS five times (rounds 5,
+12b, 13, 14 and 15) and judged by `signoff run` in full, each `SIGNOFF FAIL
+adt_top` with the misses listed in `signoff/pending`. Round 15
+(`runs/top_route_08.rst`), routed with round 15's tile and finished by an
+ECO that swaps threshold flavours on the routed wires, meets setup on every
+core path at SS; it misses on the scan ports (setup -86.7 ps from
+`scan_in[4]`, -55.7 ps into `scan_out[15]`, hold -6.3 ps at FF), where the
+flow's constraints had given those ports no outside delay (now mended),
+and on hold in shift at FF (-14.3 ps, 49 endpoints, register port to
+register file); 136 pins break the slew limit (0.692 ns at most, long
+broadcast wires); its router left 373 violations in the spine's pin fields
+(round 14: 1,024), and sign-off found 52 LVS shorts there (round 14: 90).
+IR drop passes at 1.83% (VDD) and 1.99% (VSS) against 2% (estimates),
+and the clocks pass. An extraction was found to rewrite the wires of the
+database it runs on, which had broken every ECO that routed or wrote a
+database after it; the ECO now extracts in a session of its own. The RTL
+was frozen at commit 5d98df5 and has changed since only as the
 specification's RTL freeze section lists, each change with its reason
 (commits cf66208, 463ee59, 0767181 and 47de206, each with bench, coverage
 and mutants passing).
@@ -48,21 +50,21 @@ and mutants passing).
 | BIST through the TAP | at most 30,000 cycles | 6,611 | signoff bench, `bist` run, commits 5d98df5 and cf66208 |
 | line and branch coverage | 90% | 100%, 100% | signoff coverage at the top, commits 5d98df5 and cf66208 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top, commits 5d98df5 and cf66208); 30 of 30, 20 of 20 (commits 0767181 and 47de206) | signoff mutants at the top, `runs/top_route_05.rst`, `runs/top_route_07.rst` |
-| tile setup and hold, every mode | 0 ps or better | SS setup +0.9 ps, FF hold +7.5 ps (first tile); +10.1 ps, +7.5 ps (round 15's tile) | `runs/tile_route_01.rst`, `runs/top_route_07.rst` |
+| tile setup and hold, every mode | 0 ps or better | SS setup +0.9 ps, FF hold +7.5 ps (first tile); +10.1 ps, +7.5 ps (round 15's tile); +15.5 ps, +6.4 ps (round 16's) | `runs/tile_route_01.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst` |
 | tile IR drop | 0.4% | 0.27% (VSS), 0.24% (VDD) (first tile); 0.178%, 0.188% (round 15's tile) | `runs/tile_route_01.rst`, `runs/top_route_07.rst` |
 | tile DRC, LVS | no class beyond a stock block's, clean | pass, pass | `runs/tile_route_01.rst` |
 | tile cells | about 24,000 (limit 72,000) | 25,297 synthesized | `runs/tile_place_01.rst` |
 | tile utilization at floorplan | 58% of the L | 58.0% | `runs/tile_place_01.rst` |
-| SLVT share | at most 35% a level | tile 13.9% (routed); top 22.1% of its own cells, 14.9% with the tiles (round 5, routed); round 14 routed: tile 14.0%, top 17.4%, 14.4% with the tiles | `scripts/check_slvt.py`, `runs/top_route_02.rst`, `runs/top_route_07.rst` |
-| whole design | about 205,000 instances | 263,253 standard cells (30,277 of the top's own, 29,122 a tile, fill and taps left out) and 3 SRAMs, round 5 routed; 264,258 (32,074 and 29,023), round 14 routed | `scripts/check_slvt.py`, `runs/top_route_02.rst`, `runs/top_route_07.rst` |
+| SLVT share | at most 35% a level | tile 13.9% (routed); top 22.1% of its own cells, 14.9% with the tiles (round 5, routed); round 14 routed: tile 14.0%, top 17.4%, 14.4% with the tiles; round 15 routed, after the threshold ECO: tile 13.9%, top 18.7%, 14.5% with the tiles | `scripts/check_slvt.py`, `runs/top_route_02.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst` |
+| whole design | about 205,000 instances | 263,253 standard cells (30,277 of the top's own, 29,122 a tile, fill and taps left out) and 3 SRAMs, round 5 routed; 264,258 (32,074 and 29,023), round 14 routed; 265,709 (33,269 and 29,055), round 15 routed | `scripts/check_slvt.py`, `runs/top_route_02.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst` |
 | tile scan chains | 8, within one flop | 498 and 499, shift simulation passes on the routed netlist | `scripts/scan_shift.py` |
 | top cells of its own | 23,000 planned (limit 39,000) | 22,886 synthesized | `runs/top_route_01.rst` |
-| top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches, round 5; 1,191 to 1,193 (0.17%), round 13; shift simulation passes on both rounds' routed netlists | `runs/top_route_02.rst`, `runs/top_route_05.rst` |
+| top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches, round 5; 1,191 to 1,193 (0.17%), rounds 13 and 15; shift simulation passes on those rounds' routed netlists | `runs/top_route_02.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
-| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps; round 14 routed (no ECO): setup -164.3 ps (SS), hold -9.2 ps (func, FF), -61.8 ps (shift, SS), and flat -38.3 ps (func, FF); round 15 at global route: +29.5 ps, +6.2 ps | `runs/top_route_02.rst`, `runs/top_route_04.rst` to `runs/top_route_07.rst` |
-| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off; round 15: 2 and 2 overflow (open) | `runs/top_route_02.rst` to `runs/top_route_07.rst` |
-| top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS); round 14 routed: 1.32% (VDD), 1.39% (VSS); estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst`, `runs/top_route_07.rst` |
-| top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527; round 13 routed: 211, 436, 410, 405 against 583 (M4 and M6 no longer held back) | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst`, `runs/top_route_05.rst` |
+| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps; round 14 routed (no ECO): setup -164.3 ps (SS), hold -9.2 ps (func, FF), -61.8 ps (shift, SS), and flat -38.3 ps (func, FF); round 15 at global route: +29.5 ps, +6.2 ps; round 15 routed, after the threshold ECO: every core path met at SS, setup -86.7 ps from a scan input and -55.7 ps into a scan output, hold -6.3 ps (func, FF, a scan input) and -14.3 ps (shift, FF) | `runs/top_route_02.rst`, `runs/top_route_04.rst` to `runs/top_route_08.rst` |
+| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off; round 15: 2 and 2 overflow (no track there), 373 router violations, 52 LVS shorts | `runs/top_route_02.rst` to `runs/top_route_08.rst` |
+| top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS); round 14 routed: 1.32% (VDD), 1.39% (VSS); round 15 routed, six straps without stacks in the spine: 1.83% (VDD), 1.99% (VSS); estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst` |
+| top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527; round 13 routed: 211, 436, 410, 405 against 583 (M4 and M6 no longer held back); round 15 routed: 255, 435, 419, 406 against 583 | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst` |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (first tile), SIGNOFF FAIL on electrical (round 15's tile, 25 checks pass); top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them; round 14: 19, clocks among them) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_07.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
@@ -73,55 +75,39 @@ views and abstract models, so the top's timing is an estimate.
 Every miss of the top's sign-off run is a row of `signoff/pending`, with
 its figure. In short:
 
-- Round 15. Built from synthesis on the re-pinned tile with round 14's
-  fixes (`runs/top_route_07.rst`). At global route: 2 overflowed gcells
-  after the repair (round 14: 13), both at the die's south margin where no
-  track exists, setup +29.5 ps and hold +6.2 ps (round 14: -4.1 and
-  +10.0). Its detailed route was running when this was written; the ECO,
-  final step and sign-off follow it.
-- Routing. Round 14 left 1,024 router violations, 947 of the spine's 990
-  within 1.5 um of six M7 straps' via stacks, where the buses enter the
-  tiles' pin fields, and sign-off's 107 DRC markers and 90 LVS shorts lie
-  there too. Round 15 takes those six straps' stacks out of the spine (the
-  drop on round 14's database went from 1.32% to at most 1.75%, with one
-  strap more cleared; limit 2%).
-- Timing at the top. Round 14, routed and judged without the ECO: setup
-  -164.3 ps at SS (103 endpoints; the engine state's glue gate, placed
-  beside P3, then the BIST's weight check, `ev_ready` from the core reset,
-  the BIST's writes into the weight SRAM, register-file reads), hold -9.2
-  ps (func, FF) and -61.8 ps (shift, reg_clk to clk), 119 pins over the
-  slew limit (0.676 ns at most, a net routed twice its span). Round 15
-  moves the glue gate into the sequencer (RTL after the freeze, 47de206),
-  repairs setup to 50 ps (hold stays at 10 ps: at 20 ps the repair after
-  the tree stopped at its buffer limit), and keeps the hold check
-  between reg_clk and clk in the flow's constraints. `ev_ready` falls at
-  once with the asynchronous core reset through a gate; its path from the
-  reset synchronizer's register is false, which `tests/formal/` proves
-  (`make formal`), and the func and bist modes now say so. In capture,
-  where test mode passes the reset pin through, the pin's path to
-  `ev_ready` (-103.3 ps in round 14) has no exception: it is false only
-  while a reset spans a clock edge, which the proof does not cover.
-- The BIST's weight check runs from the BIST in P2 to the compare in the
-  weight SRAM's wrapper in P1 and back to the BIST's fail flag in one
-  cycle: -142.9 ps at SS in round 14's sign-off report, the next path
-  after the worst. Registering the compare in P1 (an RTL change after the
-  freeze, with the BIST's end a cycle later) is the candidate; not made.
-- Flat timing. Round 14 met hold with the tile's views and missed it by
-  38.3 ps at FF in flat timing, from the tiles' last scan flops into the
-  lockup latches after them: the view's clock-to-output arcs are built on
-  the tile's latest clock path (162 ps, against 118 ps to its earliest
-  flop at FF). The flow's constraints now take 20% off the tiles' data
-  arcs on early paths; round 15's flat timing decides.
-- The tile. Round 15's tile misses its own sign-off on 15 pins over the
-  slew limit at FF, by 5 ps at most, all on one requantizer select net;
-  an SLVT driver on the routed tile left 6. The tile's repair needs a slew
-  margin, and the tile a new build, which the top's views then follow.
-- The timing ECO (`flow/scripts/top_eco.tcl`) has not run to its end on
-  any database. On round 14's it repaired setup to 0 ps and hold to +10
-  ps (estimates), 757 cells added and 2,239 nets to route again; the
-  detailed route's first pass then counted 1,772,188 violations after 30
-  minutes and was stopped. Its global route of the whole database gives
-  every net new guides, which is the likely cause; not confirmed.
+- The next top. Round 15 was built on round 15's tile and on flow
+  constraints that gave the scan ports no outside delay. The flow's
+  constraints now give them 425 ps and false-path the core reset's path to
+  `ev_ready`, and the tile bounds fanout; the top must be built again from
+  synthesis on round 17's tile views, which `make` does from a clean
+  checkout. Not yet run.
+- Routing. Round 15's router left 373 violations (round 14: 1,024), 339
+  in the spine's pin fields of columns 1 and 2 (M2 to M4 shorts and
+  end-of-line rules), 6 of them within 1.5 um of the six straps whose via
+  stacks came out; sign-off finds 52 LVS shorts there.
+- Timing at the top (round 15 after the ECO): the scan ports' setup (-86.7
+  and -55.7 ps) and hold (-6.3 ps), which the new flow constraints cover;
+  hold in shift at FF from the register port's held write data into the
+  register file (-14.3 ps, 49 endpoints), whose cells are all of the
+  slowest flavour, so only buffers, and routing, mend it; 136 pins over the
+  slew limit on long broadcast wires (0.692 ns at most). `ev_ready`'s path
+  from the core reset is false in the func and bist modes and in the flow,
+  as `tests/formal/` proves; in capture, where test mode passes the reset
+  pin through, the pin's path to `ev_ready` met timing in round 15 but has
+  no exception and no proof.
+- IR drop. Round 15 reads 1.99% on VSS against 2% (estimates): clearing
+  the six straps' stacks in the spine used up the margin.
+- The ECO that routes. The threshold ECO moves no wire. An ECO that adds
+  buffers (`TOP_ECO=repair`, and the tile's slew ECO kept as
+  `flow/scripts/tile_eco_slew.tcl`) extracted in the session that then
+  routed, and an extraction rewrites the wires of the database it runs on
+  (`runs/top_route_08.rst`); neither has been run again with its
+  extraction apart.
+- Flat timing. Round 15's run is in `runs/top_route_08.rst`; the flow's
+  constraints take 20% off the tiles' data arcs on early paths.
+- The tile. Rounds 15 and 16 miss the tile's sign-off on the slew of one
+  net of fanout 98; round 17 bounds fanout at 32 in the flow, and its
+  sign-off is in `runs/top_route_08.rst`.
 - `signoff` cannot serve the L-shaped tile in two checks (placement padding,
   macro overlap; `scripts/check_l_overlap.py` stands in) and cannot take the
   tiles' scan inputs under `[[inserted]]` (equiv and rtl; the scan shift
@@ -149,16 +135,16 @@ period, a wrong SPEF, a 5% limit, a cell moved into an L).
 
 | check | script | state |
 |---|---|---|
-| scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass, 498 and 499, spread 0.20%; top: pass on round 13's routed netlist, 1,191 to 1,193, spread 0.17% (round 5: 1,185 to 1,187) |
-| no control output unknown after reset | `scripts/four_state.py` (Icarus) | tile: pass; top: pass on round 5's routed netlist with the routed tile |
-| flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | fail on round 5, as the top's own timing: setup -937.3 ps, hold -294.7 ps (func, SS); shift at SS: hold -488.4 ps, `check_setup` clean since `scan_en` takes the scan inputs' budget once its case is lifted |
+| scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass, 498 and 499, spread 0.20%; top: pass on round 15's routed netlist, 1,191 to 1,193, spread 0.17% (round 13 the same; round 5: 1,185 to 1,187) |
+| no control output unknown after reset | `scripts/four_state.py` (Icarus) | tile: pass; top: pass on round 15's routed netlist with round 15's tile (round 5 too) |
+| flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | fail on round 15 after the ECO: setup -55.9 ps (SS) from a scan input, hold -20.0 ps (SS) and -23.0 ps (FF) from scan inputs, -20.4 ps (FF, shift) from `scan_en`; round 14: setup -164.3 ps, hold -38.3 ps into a lockup latch; round 5: setup -937.3 ps, hold -294.7 ps |
 | `ev_ready` low in the cycle after any edge that finds the core reset asserted (the reason for its false path) | `tests/formal/ev_ready_reset.sby` (SymbiYosys, k-induction) | pass (CI); fails on a ready register that ignores the reset |
 | bump feed points equal their generator's output | `scripts/bump_sources.py --check` | pass (CI) |
-| SLVT share a level | `scripts/check_slvt.py` | pass: tile 13.9%, top 22.1% of its own cells (round 5, routed) |
+| SLVT share a level | `scripts/check_slvt.py` | pass: tile 13.9%, top 18.7% of its own cells, 14.5% with the tiles (round 15, routed, after the threshold ECO) |
 | tile utilization, keep-outs, pins, layers, chains, supplies | `scripts/check_floorplan.tcl` | pass (CI) |
 | top fences, channels, pockets, SRAM orientation, pins | `scripts/check_top_floorplan.py` | pass on the placed top, channels 5.346 um |
-| no top instance on a tile's L | `scripts/check_l_overlap.py` | pass on the placed top |
-| track use at each spine cut, routed | `scripts/check_spine_cuts.py` | pass on round 5: 388 nets at P1 at most, budget 528 |
+| no top instance on a tile's L | `scripts/check_l_overlap.py` | pass on the placed top and on round 15's final database |
+| track use at each spine cut, routed | `scripts/check_spine_cuts.py` | pass on round 15: 435 nets at P1 at most, budget 583 (round 5: 388 against 528) |
 
 BIST through the TAP on the final netlist is the `bist` run of the bench,
 which `signoff` runs on the final netlist itself (its gatesim check), so the
@@ -193,7 +179,7 @@ Other targets:
 | target | does |
 |---|---|
 | `make tile-place`, `make top-place` | each level through placement (the top's with its scan chains stitched) |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-views` | the top's clock tree, global route with repair, detailed route with fill, timing ECO on the routed database (`TOP_ECO=none` passes it on unchanged), final report and GDS with the tile's GDS copied in, and its LEF, Liberty at SS and FF, chain file and BIST SVF; `TOP_WORK=FOLDER` builds in another folder |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-views` | the top's clock tree, global route with repair, detailed route with fill, timing ECO on the routed database (`TOP_ECO=vt`, the default, swaps threshold flavours from a SPEF extracted in a session of its own, so nothing is routed again; `TOP_ECO=repair` sizes and buffers and routes again, never run to its end; `TOP_ECO=none` passes it on unchanged), final report and GDS with the tile's GDS copied in, and its LEF, Liberty at SS and FF, chain file and BIST SVF; `TOP_WORK=FOLDER` builds in another folder |
 | `make tile-final`, `make tile-views` | the routed tile and GDS; its LEF, Liberty at SS, TT and FF, and chain file |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each, and the own checks |
 | `make views` | the hand-off views of both levels in `build/handoff` |
