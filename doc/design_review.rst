@@ -279,7 +279,9 @@ the last column.
      - The sequencer gathers the state itself, so the gate stands in P1's
        fence (RTL after the freeze, commit 47de206, function unchanged).
      - Bench 10 of 10, coverage 100% of lines and branches, mutants 30 of
-       30 and 20 of 20 on that RTL. Round 15 carries it (open until routed).
+       30 and 20 of 20 on that RTL. Round 15, routed and finished by the
+       threshold ECO: every core path meets setup at SS in ``signoff
+       run`` (``runs/top_route_08.rst``).
    * - S12
      - The tile's timing view gives each output one clock-to-output arc,
        built on the tile's latest clock path, so the top's timing reads a
@@ -292,8 +294,11 @@ the last column.
        paths, so that the flow's hold repair covers these paths; sign-off's
        modes are unchanged, and flat timing judges the result.
      - On round 14's database and views the derate gives -26.4 ps on that
-       path where flat timing gives -38.3 ps. Round 15 carries it (open
-       until routed and judged in flat timing).
+       path where flat timing gives -38.3 ps. Round 15's flat timing: the
+       worst hold path of every mode starts at a scan input or ``scan_en``
+       (-23.0 ps at FF), no longer at a tile's scan output; whether any path
+       into a lockup latch still misses was not read
+       (``runs/top_route_08.rst``).
    * - S13
      - Every ECO on a routed database extracted parasitics in the session
        that then routed or wrote it, and an extraction rewrites the nets'
@@ -309,15 +314,15 @@ the last column.
        7880f33).
      - ``runs/top_route_08.rst``: the wire encoding summed after each step
        (4,606,711 words until the extraction, 1,960,441 after it); round
-       15's ECO run again with the change: wires unchanged, and its final
-       database judged by ``signoff run``.
+       15's ECO run again with the change: wires unchanged (4,606,711
+       words), and sign-off's routing check on its final database read 369
+       markers against the router's 373 (34,251 on the damaged one).
    * - S14
      - The flow's constraints timed the scan ports with no outside delay,
        while the func, capture and bist modes give them the event ports'
        425 ps, so the flow never repaired what sign-off timed there: round
        15 missed setup from ``scan_in[4]`` by 86.7 ps, and into
-       ``scan_out[15]`` by 55.7 ps, in those modes (first reading, on the
-       damaged layout of S13).
+       ``scan_out[15]`` by 55.7 ps, in those modes.
      - medium
      - The flow's constraints give the scan ports 425 ps (commit 9480982).
      - Open: no top has been built on it yet.
@@ -328,5 +333,6 @@ the last column.
      - low
      - The tile's flow constraints bound fanout at 32, so that the repair
        splits the net before routing (commit 5ecb854).
-     - Round 17's tile: the repair split 42 nets with 393 buffers; its
-       sign-off decides (``runs/top_route_08.rst``).
+     - Round 17's tile: the repair split 42 nets with 393 buffers, and
+       ``signoff run`` passed every check, electrical among them
+       (``SIGNOFF PASS adt_tile``, ``runs/top_route_08.rst``).

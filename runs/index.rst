@@ -252,8 +252,8 @@ Each run's record is beside this file.
      - -174 (sign-off, 3 endpoints)
      - -6.3 (func), -14.3 (shift), sign-off
      - 2, 2 after the repair (no track there)
-     - @@DRCROW@@
-     - @@AREAROW@@
+     - 373 router violations; sign-off: SIGNOFF FAIL, 18 passed; 12 DRC markers, 52 LVS shorts (see record)
+     - 5,198.6 (sign-off)
    * - top_route_08 (round 16's tile)
      - 99dbb0d
      - adt_tile
@@ -267,10 +267,10 @@ Each run's record is beside this file.
    * - top_route_08 (round 17's tile)
      - 5ecb854
      - adt_tile
-     - detailed route running (2 violations held in its later passes)
+     - GDS and full sign-off
+     - +33.6 (sign-off)
+     - 0
+     - +6.9 (sign-off)
      - not read
-     - not read
-     - not read
-     - not read
-     - not yet
-     - not read
+     - clean; SIGNOFF PASS, 26 passed
+     - 4,049.8 (sign-off)

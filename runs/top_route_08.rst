@@ -193,7 +193,35 @@ Round 15: sign-off
 the second ECO's final database (branch ``round15`` at commit f6a8c31),
 with round 15's tile and its views, signoff 1.6d::
 
-@@SIGNOFF@@
+    PASS  lock, size, structure, grid, design, crossings, bench, parasitics,
+          corners, coverage, power (56.58 mW), ir (1.83% VDD, 1.99% VSS),
+          gatesim, exceptions, constrained, sdc, mutants, goals
+    OPEN  placement   legal: padding (8), the tool row
+    OPEN  macros      overlap: 81,106 overlaps, the tool row
+    OPEN  equiv, rtl  macros: 64 of 2616 macro inputs differ (the tiles'
+                      scan inputs), the tool rows
+    OPEN  lvs         shorts: 52
+    OPEN  routing     4 of 29 items passed; 369 markers, 147 shorts
+    OPEN  drc         3 of 5 items passed; 12 markers in 2 rules (M4.S.2 10,
+                      V4.S.1-2-3 2) at x = 201 and 252 um in the spine
+    OPEN  electrical  slew/func/SS: 136 pins over, 0.692 ns at most
+    OPEN  slack       setup/func/SS: -0.086724 ns (scan_in[4]), 3 of 15352
+                      endpoints; output_setup/func/SS: -0.055684 ns
+                      (scan_out[15]); hold/func/FF: -0.006286 ns;
+                      hold/shift/FF: -0.014289 ns, 49 endpoints
+    FAIL  clocks      44 of 45 items passed: nothing fails under the pending
+                      row adt_top:clocks:port_skew/*: remove the row
+    FAIL  levels      adt_tile: build/signoff/adt_tile/report.json says FAIL
+                      (round 15's tile)
+    FAIL  record      timed_endpoints: 61915, recorded as 60291
+    SIGNOFF FAIL adt_top (not signed off): 18 passed; failed: clocks,
+    levels, record; open: equiv, rtl, placement, macros, routing, drc, lvs,
+    slack, electrical
+
+Against round 14 (``runs/top_route_07.rst``): DRC markers fell from 107 in
+15 rules to 12 in 2, the routing check's shorts from 390 to 147, LVS
+shorts from 90 to 52; port skew now passes, so its pending row goes. The
+clock skew reads 129.2 ps and the port skew 24.7 ps at SS in func.
 
 The timing misses, every one of them on a scan port or in shift:
 
@@ -301,14 +329,47 @@ placement found 42 fanout violations and inserted 393 buffers in 65 nets.
 ``make tile-views`` on the branch ``round16`` at commit 5ecb854, 8
 threads, in ``build_r16`` (round 16's tile is gone from there; its
 sign-off report was kept aside): the detailed route counted 5,187, 665,
-394, 16 and 2 violations after its first passes, and then held 2 through
-its stubborn-tile passes, each about 16 minutes, both M3 spacing
-violations to VDD at x = 25.11 um (y = 52.1 and 55.9 um)::
+394, 16 and 2 violations after its first passes, held 2 through five
+stubborn-tile passes of about 16 minutes each, both M3 spacing violations
+to VDD at x = 25.11 um (y = 52.1 and 55.9 um)::
 
     violation type: Metal Spacing
         srcs: net:net2155 net:VDD
         bbox = (25.1100, 55.8730) - (25.1270, 55.9070) on Layer M3
 
-The tile's flow bounds the router at the flow's default of 64 passes.
-The route was still running when this record was written, so round 17's
-tile has no sign-off yet, and the top has not been built on it.
+and ended with 0 after the sixth, in 1 h 41 min. Its LEF differs from
+round 15's in the same twelve obstruction rectangles, now 0.072 um higher
+at their top edge (68.171 um against 68.099 um), so round 15's routed top
+cannot take this tile's views without a check of that edge; the top is to
+be built again on them.
+
+``signoff run signoff/adt_tile.toml -j 8 --record`` on it (a first run
+without ``--record`` failed only on the pending row of the tile's slew,
+with nothing left under it, and the row was removed)::
+
+    PASS  lock, placement, size, design, structure, grid, equiv, lvs,
+          crossings, routing, parasitics, electrical, slack, corners, bench,
+          coverage, constrained, exceptions, clocks, sdc, rtl, gatesim,
+          power (3.567 mW), ir, drc, mutants
+    N/A   record      14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS adt_tile: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+Setup +33.6 ps at SS, hold +6.9 ps at FF, 4,049.8 um2 of cells, 112,902
+um of wire. The spread-pin tile is signed off; the top has not yet been
+built on it.
+
+What comes next
+---------------
+
+- The tile is signed off (round 17); its two stubborn M3 spacing markers
+  at x = 25.11 um cost the router five extra passes, not read further.
+- The top, built again from synthesis on that tile's views with the flow's
+  new constraints (scan ports at 425 ps, ``ev_ready``'s reset path false),
+  then the threshold ECO, its sign-off and flat timing.
+- The spine's pin fields of columns 1 and 2, where round 15's router left
+  339 violations and sign-off its LVS shorts; VSS drop at 1.99% leaves no
+  room to clear more straps' stacks there.
+- Hold in shift between the register port and the register file, and the
+  slew of the long broadcast wires, which need buffers: an ECO that routes
+  its new cells, with its extraction in a session of its own.

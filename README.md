@@ -9,7 +9,7 @@ copies of one L-shaped tile (`adt_tile`) under a top (`adt_top`) that holds
 the weight, centroid and spy-buffer SRAMs, the registers, memory BIST and an
 IEEE 1149.1 TAP.
 
-![The top's own wiring on M2 to M7, round 5 routed](runs/img/top_route_02.png)
+![Round 15 routed: the top's cells, the tiles and SRAMs, and in black the router's 373 violations](runs/img/top_route_08_r15_drc.png)
 
 The design is **not signed off** as a whole. The tile (`adt_tile`) as
 first built, with its pins in groups, was signed off: `SIGNOFF PASS
@@ -18,8 +18,10 @@ adt_tile` at commit 296929d and again with the RTL of 463ee59
 spread over its whole spine-facing edge (rounds 14 to 17); round 15's
 misses its own sign-off on 15 pins over the slew limit at FF, by 5 ps at
 most, on one requantizer select net of fanout 98, and round 16's, with a
-slew margin in the repair, on 21 pins of the same net. Round 17's tile
-bounds fanout at 32 in the flow (`runs/top_route_08.rst`). The top
+slew margin in the repair, on 21 pins of the same net. Round 17's tile,
+which bounds fanout at 32 in the flow, is signed off: `SIGNOFF PASS
+adt_tile`, 26 checks, setup +33.6 ps and hold +6.9 ps (commit 5ecb854,
+`runs/top_route_08.rst`); the top has not yet been built on it. The top
 (`adt_top`) has been taken from synthesis to GDS five times (rounds 5,
 12b, 13, 14 and 15) and judged by `signoff run` in full, each `SIGNOFF FAIL
 adt_top` with the misses listed in `signoff/pending`. Round 15
@@ -30,10 +32,11 @@ core path at SS; it misses on the scan ports (setup -86.7 ps from
 flow's constraints had given those ports no outside delay (now mended),
 and on hold in shift at FF (-14.3 ps, 49 endpoints, register port to
 register file); 136 pins break the slew limit (0.692 ns at most, long
-broadcast wires); its router left 373 violations in the spine's pin fields
-(round 14: 1,024), and sign-off found 52 LVS shorts there (round 14: 90).
+broadcast wires); its router left 373 violations, 339 of them in the spine's pin
+fields (round 14: 1,024), and sign-off found 12 DRC markers and 52 LVS shorts
+there (round 14: 107 and 90).
 IR drop passes at 1.83% (VDD) and 1.99% (VSS) against 2% (estimates),
-and the clocks pass. An extraction was found to rewrite the wires of the
+and the clocks meet their limits. An extraction was found to rewrite the wires of the
 database it runs on, which had broken every ECO that routed or wrote a
 database after it; the ECO now extracts in a session of its own. The RTL
 was frozen at commit 5d98df5 and has changed since only as the
@@ -50,7 +53,7 @@ and mutants passing).
 | BIST through the TAP | at most 30,000 cycles | 6,611 | signoff bench, `bist` run, commits 5d98df5 and cf66208 |
 | line and branch coverage | 90% | 100%, 100% | signoff coverage at the top, commits 5d98df5 and cf66208 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (top, commits 5d98df5 and cf66208); 30 of 30, 20 of 20 (commits 0767181 and 47de206) | signoff mutants at the top, `runs/top_route_05.rst`, `runs/top_route_07.rst` |
-| tile setup and hold, every mode | 0 ps or better | SS setup +0.9 ps, FF hold +7.5 ps (first tile); +10.1 ps, +7.5 ps (round 15's tile); +15.5 ps, +6.4 ps (round 16's) | `runs/tile_route_01.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst` |
+| tile setup and hold, every mode | 0 ps or better | SS setup +0.9 ps, FF hold +7.5 ps (first tile); +10.1 ps, +7.5 ps (round 15's tile); +15.5 ps, +6.4 ps (round 16's); +33.6 ps, +6.9 ps (round 17's, signed off) | `runs/tile_route_01.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst` |
 | tile IR drop | 0.4% | 0.27% (VSS), 0.24% (VDD) (first tile); 0.178%, 0.188% (round 15's tile) | `runs/tile_route_01.rst`, `runs/top_route_07.rst` |
 | tile DRC, LVS | no class beyond a stock block's, clean | pass, pass | `runs/tile_route_01.rst` |
 | tile cells | about 24,000 (limit 72,000) | 25,297 synthesized | `runs/tile_place_01.rst` |
@@ -62,10 +65,10 @@ and mutants passing).
 | top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches, round 5; 1,191 to 1,193 (0.17%), rounds 13 and 15; shift simulation passes on those rounds' routed netlists | `runs/top_route_02.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
 | top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps; round 14 routed (no ECO): setup -164.3 ps (SS), hold -9.2 ps (func, FF), -61.8 ps (shift, SS), and flat -38.3 ps (func, FF); round 15 at global route: +29.5 ps, +6.2 ps; round 15 routed, after the threshold ECO: every core path met at SS, setup -86.7 ps from a scan input and -55.7 ps into a scan output, hold -6.3 ps (func, FF, a scan input) and -14.3 ps (shift, FF) | `runs/top_route_02.rst`, `runs/top_route_04.rst` to `runs/top_route_08.rst` |
-| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off; round 15: 2 and 2 overflow (no track there), 373 router violations, 52 LVS shorts | `runs/top_route_02.rst` to `runs/top_route_08.rst` |
+| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off; round 15: 2 and 2 overflow (no track there), 373 router violations, 147 shorts at sign-off's routing check, 12 DRC markers in 2 rules and 52 LVS shorts | `runs/top_route_02.rst` to `runs/top_route_08.rst` |
 | top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS); round 14 routed: 1.32% (VDD), 1.39% (VSS); round 15 routed, six straps without stacks in the spine: 1.83% (VDD), 1.99% (VSS); estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst` |
 | top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527; round 13 routed: 211, 436, 410, 405 against 583 (M4 and M6 no longer held back); round 15 routed: 255, 435, 419, 406 against 583 | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (first tile), SIGNOFF FAIL on electrical (round 15's tile, 25 checks pass); top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them; round 14: 19, clocks among them) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_07.rst` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (first tile), SIGNOFF FAIL on electrical (round 15's tile, 25 checks pass), SIGNOFF PASS (round 17's tile, 26 checks); top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them; round 14: 19, clocks among them; round 15: 18, clocks failing only on a pending row to remove) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_07.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
 views and abstract models, so the top's timing is an estimate.
@@ -105,14 +108,15 @@ its figure. In short:
   extraction apart.
 - Flat timing. Round 15's run is in `runs/top_route_08.rst`; the flow's
   constraints take 20% off the tiles' data arcs on early paths.
-- The tile. Rounds 15 and 16 miss the tile's sign-off on the slew of one
-  net of fanout 98; round 17 bounds fanout at 32 in the flow, and its
-  sign-off is in `runs/top_route_08.rst`.
+- The tile. Rounds 15 and 16 missed the tile's sign-off on the slew of one
+  net of fanout 98; round 17 bounds fanout at 32 in the flow and is signed
+  off, but round 15's top was built on round 15's tile, so the top's
+  `levels` check fails until the top is built again on round 17's.
 - `signoff` cannot serve the L-shaped tile in two checks (placement padding,
   macro overlap; `scripts/check_l_overlap.py` stands in) and cannot take the
   tiles' scan inputs under `[[inserted]]` (equiv and rtl; the scan shift
   simulation stands in). These rows start with 'tool:'; each was tried again
-  with signoff 1.6d in round 14's full run and failed the same way.
+  with signoff 1.6d in the full runs of rounds 14 and 15 and failed the same way.
 - One mutant survived at the top in the runs on the RTL of cf66208
   (`adt_batch_table.sv`, `collect_valid[3]` inverted); later draws caught
   all 30. For the RTL of 0767181 the fault cannot reach an output: the
@@ -123,8 +127,9 @@ its figure. In short:
   collections, 24 core resets and 52 RUN changes at varied cycles) never
   read a slot at another cycle, and the mutated copy passed the bench. So
   no bench can catch it; the reasoning was not proved formally.
-- The top's `levels` check fails while the tile's own sign-off report
-  says FAIL (round 14: the re-pinned tile of `runs/top_route_06.rst`).
+- The top's `levels` check failed in rounds 14 and 15, whose tiles' own
+  sign-off reports say FAIL; the tile that the flow builds now (round 17)
+  passes, and the top is to be built on it.
 - `make signoff` from a clean checkout has not been run end to end.
 
 ## Own checks
@@ -172,7 +177,7 @@ and its run on a broken copy, then `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at the top, the tile's flow through placement with the
 floorplan and scan check (`scripts/check_floorplan.tcl`), and
 `signoff run --early` on the placed tile and on the top's synthesized
-netlist. It took 21 minutes on this machine, beside a top run's clock tree and global route (commit d611408).
+netlist. It took 24 minutes on this machine, beside a tile's detailed route and the top's ECO (commit 7880f33; 21 minutes at d611408).
 
 Other targets:
 
