@@ -56,14 +56,17 @@ set_output_delay {*}$clk_edge -max 380 $result_outputs
 set_output_delay {*}$clk_edge -min 0 $result_outputs
 
 # SCAN PORTS
-# At the core period, with no outside delay, so that the chains are repaired
-# for hold. The tester's 3 ns budget at the 10 ns shift period is in
+# At the core period, so that the chains are repaired for hold, with the
+# event ports' budget that the func, capture and bist modes give the idle
+# scan ports (round 14's sign-off, after the threshold ECO, missed setup by
+# 9.3 ps from scan_in[5] in func, where the flow had timed it with no
+# outside delay). The tester's 3 ns budget at the 10 ns shift period is in
 # adt_top_shift.sdc.
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_edge -max 0 $scan_inputs
+set_input_delay {*}$clk_edge -max 425 $scan_inputs
 set_input_delay {*}$clk_edge -min 0 $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_edge -max 0 $scan_outputs
+set_output_delay {*}$clk_edge -max 425 $scan_outputs
 set_output_delay {*}$clk_edge -min 0 $scan_outputs
 
 # REGISTER PORT
@@ -96,6 +99,15 @@ set_input_delay 0 -clock tck [get_ports trst_n]
 
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] ;# bound on the asynchronous reset pin
 set_false_path -hold -from [get_ports rst_n] ;# no hold check on an asynchronous pin
+
+# ev_ready falls at once with the core reset, through a gate on the
+# synchronizer's output. When the synchronizer releases the reset at a clock
+# edge, the ready register is cleared at that same edge, so ev_ready stays
+# low: its path from the synchronizer's register is false
+# (tests/formal/ev_ready_reset.sby proves the ready output low in the cycle
+# after every edge that finds the reset asserted). As in the func and bist
+# modes.
+set_false_path -from [get_cells {u_control/u_core_reset/hold_n*}] -to [get_ports ev_ready] ;# proved: ev_ready cannot change when the core reset releases
 
 set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n] ;# bound on the asynchronous reset pin
 set_false_path -hold -from [get_ports reg_rst_n] ;# no hold check on an asynchronous pin
