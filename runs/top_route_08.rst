@@ -1,12 +1,13 @@
-Top route 08: an ECO by threshold swap, round 15 routed, round 16's tile
+Top route 08: an ECO by threshold swap, round 15 routed, tiles 16 and 17
 ========================================================================
 
 Round 14's ECO (``runs/top_route_07.rst``) sized and buffered on the
 routed top, and its detailed route then counted 1,772,188 violations in
 its first pass. This record holds an ECO that routes nothing again, tried
 on round 14's routed database and then used on round 15, round 15's
-detailed route and sign-off, and the tile built again with a slew margin
-(round 16).
+detailed route and sign-off, the finding that an extraction rewrites the
+wires of its database, and the tile built again with a slew margin (round
+16) and with a fanout bound (round 17, signed off).
 
 An ECO by threshold swap
 ------------------------
@@ -14,8 +15,8 @@ An ECO by threshold swap
 The kit's cells come in three threshold flavours (R, L, SL) with one
 footprint, one set of pins and the same routing shapes, so a swap changes
 no wire. ``flow/scripts/top_eco_vt.tcl`` (``TOP_ECO=vt``, now the
-default) extracts the routed wires once, reads them for each corner, and
-then, round by round, moves every cell on a failing setup path one flavour
+default) reads parasitics extracted from the routed wires (since commit
+7880f33 in a session of their own, below) for each corner, and then, round by round, moves every cell on a failing setup path one flavour
 faster, and every cell on a failing hold path one flavour slower; a swap
 that breaks the other check at the cell's output pin is taken back. The
 lockup latches (the specification's ``DLLx1_ASAP7_75t_R``) and the
@@ -53,12 +54,11 @@ nets on the cell's pins without their read parasitics in the timer, so the
 script now reads them again after every batch of swaps.
 
 ``signoff run signoff/adt_top.toml --only slack,electrical,drc`` on that
-ECO's final database (which, as found later below, had its wires
-rewritten by the extraction in the ECO's session, so these figures rest on
-a damaged layout and stand only as a first reading) (round 14's constraints by mode, without the
-``ev_ready`` exception of commit 3e0f701; the DRC part was stopped
-unfinished, so whether the swaps change any DRC marker was not judged
-there):
+ECO's final database, with round 14's constraints by mode (without the
+``ev_ready`` exception of commit 3e0f701). That database had its wires
+rewritten by the extraction in the ECO's session (found later, below), so
+these figures stand only as a first reading; the DRC part was stopped
+unfinished:
 
 ===============================  =======================  =======================
 item (func unless named)         round 14, no ECO         round 14, threshold ECO
@@ -92,7 +92,7 @@ Round 15: detailed route
 536927e), in ``build_t2/top15``, at 12 threads: 16,083 violations after
 the first pass (round 14: 17,249), then 5,851, ..., 538, 418 and 370
 after the eighth, in 2 h 22 min (round 14: 1,024 in 2 h 15 min). The
-make that ran it was stopped by mistake while the router ran on; the
+make that ran it was stopped while the router ran on; the
 router, the fill step and the flow's copy to ``5_route.odb`` finished, and
 the stage's hash was then written by hand from ``scripts/stage.py``'s
 digest of the same inputs, so that the next stages follow on.
