@@ -5,15 +5,18 @@
 # net of fanout 98, and a slew margin in the repair (round 16) left 21. This
 # step reads parasitics extracted from the routed wires, and splits each net
 # that drives a pin over the limit: its loads, in order along x, go in
-# groups of at most TILE_ECO_GROUP pins to buffers placed at each group's
-# centre, and the net's old driver drives the buffers. Only the split nets
+# groups of at most eco_group pins (below) to buffers placed at each
+# group's centre, and the net's old driver drives the buffers. Only the split nets
 # lose their wires; the router lays them again within guides from an
 # incremental global route, and the rest of the routing stays.
 #
 # NOT CALLED BY THE FLOW. Tried once by hand on round 15's routed tile
 # (runs/top_route_08.rst): the split was made, and the router's first pass
-# then counted 282,036 violations at 30% and was stopped. It is kept for
-# the next attempt at routing an ECO's cells.
+# then counted 282,036 violations at 30% and was stopped. Its extraction
+# (eco_extract) runs in the session that then routes, and an extraction
+# rewrites the wires of the database it runs on (see
+# flow/scripts/top_eco_extract.tcl), the likely cause; the next attempt
+# takes its SPEF from a session of its own, as the top's ECO does.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -68,6 +71,7 @@ foreach name $pins {
 global_route -start_incremental
 remove_fillers
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set split 0
 set added 0
 foreach name [dict keys $nets] {
@@ -92,7 +96,6 @@ foreach name [dict keys $nets] {
       set sy [expr {$sy + $y}]
       lappend group_pins $pin
     }
-    set dbu [$block getDbUnitsPerMicron]
     set cx [expr {double($sx) / [llength $group] / $dbu}]
     set cy [expr {double($sy) / [llength $group] / $dbu}]
     insert_buffer -buffer_cell $eco_buffer -net $name -load_pins [get_pins $group_pins] -location [list $cx $cy] \
