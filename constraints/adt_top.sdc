@@ -134,6 +134,15 @@ set_false_path -hold -from [get_ports {scan_en test_mode}] ;# static during capt
 # the register port's held write data into the register file).
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] ;# one core period across the handshake synchronizers
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] ;# one core period across the handshake synchronizers
+# Chains that start on a register-port register make each scan input a
+# crossing from clk to reg_clk, captured only in shift, at the tester's
+# 10 ns period (adt_top_shift.sdc times it so). Under the core period the
+# input delay, which counts clk's latency at its reference register, left
+# round 17's global route at -202 ps on setup there, and its hold repair
+# left -33.3 ps on the same paths, likely held back by that setup miss; so
+# such a path takes reg_clk's period, as in the func, capture and bist
+# modes.
+set_max_delay $reg_clk_period -ignore_clock_latency -from $scan_inputs -to [get_clocks reg_clk] ;# scan inputs into register-port registers, captured only in shift
 
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] ;# one core period across the handshake synchronizers
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk] ;# no hold check between asynchronous clocks

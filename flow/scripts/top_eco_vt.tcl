@@ -15,7 +15,9 @@
 # the other ECOs' do.
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# The database is the routed top, or the buffer ECO's result (TOP_ECO_DB).
+set eco_db [expr {[info exists ::env(TOP_ECO_DB)] ? $::env(TOP_ECO_DB) : "5_route"}]
+load_design $eco_db.odb $eco_db.sdc
 # The flow's constraints are read again, as after the tree, so that the
 # swaps answer the constraints as committed (the port budgets count from
 # the built tree's mean arrival).

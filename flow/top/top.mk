@@ -129,19 +129,35 @@ top-route: top-grt
 # The timing ECO on the routed top writes the database that the flow's
 # final report and GDS start from. TOP_ECO=vt, the default, swaps cells
 # between threshold flavours on the routed wires, so that nothing is routed
-# again (flow/scripts/top_eco_vt.tcl). TOP_ECO=repair sizes and buffers and
-# routes the touched nets again (flow/scripts/top_eco.tcl); its detailed
-# route has not run to its end on any database. TOP_ECO=none passes the
-# routed database on unchanged (flow/scripts/top_eco_none.tcl). The script
-# counts among the stage's inputs, so the three ways keep apart.
-# The threshold ECO reads parasitics that a session of their own extracts
-# first (flow/scripts/top_eco_extract.tcl), since an extraction rewrites
-# the wires of the database that it runs on.
+# again (flow/scripts/top_eco_vt.tcl). TOP_ECO=buffer first repairs slew,
+# capacitance and hold by sizing and buffering, routes the touched nets
+# again (flow/scripts/top_eco_buffer.tcl) and then swaps flavours on its
+# result; its detailed route has not yet run to its end (round 15: the
+# router stopped on a pin without access points, DRT-1231, which the
+# script now answers by routing that pin's net again). TOP_ECO=repair is
+# the older form of the buffer ECO, which extracts in the session that
+# routes (flow/scripts/top_eco.tcl), and TOP_ECO=none passes the routed
+# database on unchanged (flow/scripts/top_eco_none.tcl). The scripts count
+# among the stage's inputs, so the ways keep apart.
+# The ECOs read parasitics that a session of their own extracts first
+# (flow/scripts/top_eco_extract.tcl), since an extraction rewrites the
+# wires of the database that it runs on.
 TOP_ECO ?= vt
 ifeq ($(TOP_ECO),vt)
 TOP_ECO_SCRIPT := flow/scripts/top_eco_vt.tcl
 TOP_ECO_FIRST := $(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	test -s $(TOP_RESULTS)/5_4_eco_vt.spef &&
+else ifeq ($(TOP_ECO),buffer)
+TOP_ECO_SCRIPT := flow/scripts/top_eco_vt.tcl
+TOP_ECO_MORE := flow/scripts/top_eco_buffer.tcl flow/scripts/top_place_check.tcl
+TOP_ECO_FIRST := TOP_ECO_SPEF=5_4_eco_extract.spef \
+		$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	test -s $(TOP_RESULTS)/5_4_eco_extract.spef && \
+	$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_buffer.tcl RUN_LOG_NAME_STEM=5_4_eco_buffer && \
+	test -s $(TOP_RESULTS)/5_4_eco_buffer.odb && \
+	TOP_ECO_DB=5_4_eco_buffer \
+		$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_buffer && \
+	test -s $(TOP_RESULTS)/5_4_eco_vt.spef && TOP_ECO_DB=5_4_eco_buffer
 else ifeq ($(TOP_ECO),repair)
 TOP_ECO_SCRIPT := flow/scripts/top_eco.tcl
 TOP_ECO_FIRST :=
@@ -149,11 +165,11 @@ else ifeq ($(TOP_ECO),none)
 TOP_ECO_SCRIPT := flow/scripts/top_eco_none.tcl
 TOP_ECO_FIRST :=
 else
-$(error TOP_ECO is vt, repair or none, not $(TOP_ECO))
+$(error TOP_ECO is vt, buffer, repair or none, not $(TOP_ECO))
 endif
 
 top-eco: top-route
-	$(call top_route_stage,eco,$(TOP_STAMPS)/route.sha $(TOP_ECO_SCRIPT) flow/scripts/top_eco_extract.tcl constraints/adt_top.sdc flow/scripts/top_final_names.tcl \
+	$(call top_route_stage,eco,$(TOP_STAMPS)/route.sha $(TOP_ECO_SCRIPT) $(TOP_ECO_MORE) flow/scripts/top_eco_extract.tcl constraints/adt_top.sdc flow/scripts/top_final_names.tcl \
 		flow/scripts/top_grt_layers.tcl flow/scripts/top_drt_layers.tcl \
 		flow/scripts/top_place_check.tcl,6_1_fill.odb 6_1_fill.sdc) \
 		bash -c '$(TOP_ECO_FIRST) $(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco && \
