@@ -336,3 +336,17 @@ the last column.
      - Round 17's tile: the repair split 42 nets with 393 buffers, and
        ``signoff run`` passed every check, electrical among them
        (``SIGNOFF PASS adt_tile``, ``runs/top_route_08.rst``).
+   * - S16
+     - With the scan ports' 425 ps (S14), the flow's constraints timed a
+       scan input into a register-port register, where two chains start,
+       under the core period that bounds the clk to reg_clk handshakes,
+       with clk's latency counted in the input delay: round 17's global
+       route read -202.2 ps on setup there, which no repair can mend, and
+       its hold repair left -33.3 ps on the same paths. The sign-off modes
+       bound those paths by reg_clk's period, since a scan input is
+       captured only in shift, at the tester's period.
+     - medium
+     - The flow's constraints take the same bound as the func, capture and
+       bist modes (commit e93a866).
+     - Open: round 17 was built before the change; no top has been built
+       on it yet.
