@@ -9,9 +9,9 @@
 # from the routed wires in a session of its own: an extraction rewrites the
 # wires of the database that it runs on, and a database routed or written
 # after it is damaged (runs/top_route_08.rst). This session extracts
-# nothing. Nets that the repair changes are estimated from the global
-# route, so the estimates are set to the global route first and the
-# extracted values read over them.
+# nothing. Nets that the repair changes are estimated from their places,
+# so the estimates are set to placement first and the extracted values
+# read over them.
 #
 # The result is 5_4_eco_buffer.odb, which the extraction and the threshold
 # ECO then take in place of 5_route.odb (TOP_ECO_DB).
@@ -34,14 +34,13 @@ if {![file exists $eco_spef]} {
   utl::error FLW 1188 "top eco buffer: $eco_spef is missing"
 }
 
-# The repair builds the trees of the nets that it changes from global
-# routes, and a routed database keeps none, so the whole design is routed
-# globally first, with the global-route stage's layers. Every call of
-# global_route sets the router's options afresh, so each names the flow's
-# arguments.
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
+# The global router skips every net that has wires (a global route of the
+# routed database routed none), and an incremental global route under the
+# repair stopped on round 17's database (GRT-0183, a heap underflow in its
+# maze route). So the repair estimates the nets that it changes from
+# placement, and the global route runs once, after the wires of the
+# changed nets are taken off, for those nets alone.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_spef
 }
@@ -80,7 +79,6 @@ proc eco_snapshot {} {
 lassign [eco_snapshot] cells_before nets_before
 
 remove_fillers
-global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 # Slew and capacitance first, with a margin that the router's detours use
 # up, then hold; setup is left to the threshold ECO that follows, which
 # reads this result's own extraction.
@@ -210,9 +208,12 @@ dict for {name was} $cells_before {
   }
 }
 utl::info FLW 1189 "top eco buffer: $added cells added, $resized resized, $touched nets to route again"
-eco_report "after the repair, before routing (changed nets estimated from the global route)"
+eco_report "after the repair, before routing (changed nets estimated from placement)"
 
-global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+# The global route of the nets without wires, with the global-route
+# stage's layers and arguments.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 # The legalized repair, before the detailed route, for study (TOP_ECO_STOP).
 if {[info exists ::env(TOP_ECO_STOP)] && $::env(TOP_ECO_STOP) eq "placed"} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_buffer_placed.odb
