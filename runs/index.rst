@@ -274,3 +274,23 @@ Each run's record is beside this file.
      - not read
      - clean; SIGNOFF PASS, 26 passed
      - 4,049.8 (sign-off)
+   * - top_route_09 (round 17 routed)
+     - 3f11f36
+     - adt_top
+     - GDS and full sign-off, threshold ECO
+     - -30.4 (sign-off, capture, ``rst_n`` to ``ev_ready``); func, shift and bist met
+     - -30.4 (sign-off, 1 endpoint)
+     - -4.6 (func), -17.0 (shift), sign-off
+     - 7, 6 after the repair
+     - 390 router violations; sign-off: SIGNOFF OPEN, 20 passed, every miss on the pending list; 18 DRC markers in 5 rules, 44 LVS shorts (see record)
+     - 5,179.6 (sign-off)
+   * - top_route_09 (buffer ECO)
+     - e93a866 and later
+     - adt_top
+     - ECO on rounds 15 and 17, not run to its end
+     - not read
+     - not read
+     - +0.2 (the ECO's own estimate, before routing)
+     - none
+     - round 15: stopped twice by DRT-1231; round 17: repair 195 cells, route tried again after DRT-1231, unfinished at the record
+     - not read
