@@ -128,27 +128,24 @@ Every check that does not pass is on the pending list; round 15 read
 ``SIGNOFF FAIL`` with 18 passing. The ``levels`` check passes now that
 the tile below is signed off. Against round 15 (``runs/top_route_08.rst``):
 
-======================================  ======================  ======================
-item                                    round 15                round 17
-======================================  ======================  ======================
-setup, SS, func                         -86.7 ps (``scan_in[4]``)  met
-scan outputs, SS                        -55.7 ps                met
-setup in capture (``rst_n`` to          +33.2 ps                -30.4 ps
-``ev_ready``)
-hold, FF, func, capture, bist           -6.3 ps (a scan input)  -4.6 ps (into a
-                                                                lockup latch)
-hold, FF, shift                         -14.3 ps, 49 endpoints  -17.0 ps, 50 endpoints
-slew, SS                                136 pins, 0.692 ns      119 pins, 0.637 ns
-router violations                       373                     390
-routing check                           369 markers, 147        358 markers, 170
-                                        shorts                  shorts
-DRC markers                             12 in 2 rules           18 in 5 rules
-LVS shorts                              52                      44
-IR drop, VDD and VSS (estimates)        1.83%, 1.99%            1.86%, 1.99%
-power                                   56.58 mW                55.91 mW
-clock skew, port skew (SS, func)        129.2 ps, 24.7 ps       132.2 ps, 25.0 ps
-cells of the top's own (area)           5,198.6 um2             5,179.6 um2
-======================================  ======================  ======================
+===========================================  =========================  =============================
+item                                         round 15                   round 17
+===========================================  =========================  =============================
+setup, SS, func                              -86.7 ps (``scan_in[4]``)  met
+scan outputs, SS                             -55.7 ps                   met
+setup in capture, ``rst_n`` to ``ev_ready``  +33.2 ps                   -30.4 ps
+hold, FF, func, capture, bist                -6.3 ps (a scan input)     -4.6 ps (into a lockup latch)
+hold, FF, shift                              -14.3 ps, 49 endpoints     -17.0 ps, 50 endpoints
+slew, SS                                     136 pins, 0.692 ns         119 pins, 0.637 ns
+router violations                            373                        390
+routing check                                369 markers, 147 shorts    358 markers, 170 shorts
+DRC markers                                  12 in 2 rules              18 in 5 rules
+LVS shorts                                   52                         44
+IR drop, VDD and VSS (estimates)             1.83%, 1.99%               1.86%, 1.99%
+power                                        56.58 mW                   55.91 mW
+clock skew, port skew (SS, func)             129.2 ps, 24.7 ps          132.2 ps, 25.0 ps
+cell area of the top's own                   5,198.6 um2                5,179.6 um2
+===========================================  =========================  =============================
 
 The misses, by path:
 
