@@ -292,5 +292,5 @@ Each run's record is beside this file.
      - not read
      - +0.2 (the ECO's own estimate, before routing)
      - none
-     - round 15: stopped twice by DRT-1231; round 17: repair 195 cells, route tried again after DRT-1231, unfinished at the record
+     - round 15: stopped twice by DRT-1231; round 17: repair 195 cells, route tried again after DRT-1231, 16,492 violations after its first pass, unfinished at the record
      - not read

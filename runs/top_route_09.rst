@@ -291,10 +291,13 @@ as on round 15 (``u_event_input/g_beat[2].row[14]``), so the cause likely
 lies with that cell's place and not with the repair; it was not read
 further. The script freed its net
 (FLW-1195) and routed again; the second try passed the point of the first
-stop. At the time of this record (00:20), the second try was
-in its first pass (10,356 violations counted at 50%, against 3,511 when
-the first try stopped); its end, the extraction, the threshold ECO on it
-and its sign-off are not part of this record.
+stop. The second try's first pass ended
+with 16,492 violations (the full detailed route of round 17 counted
+20,801 after its first pass), and at the time of this record (00:47) it
+was in its second pass; its end, the extraction, the threshold ECO on it
+and its sign-off are not part of this record. A first pass of that size,
+for 195 new cells and 2,275 nets routed again, suggests that the router
+reworks far more than the freed nets; that was not read.
 
 What comes next
 ---------------

@@ -106,8 +106,9 @@ its figure. In short:
   placement estimates for the changed nets in place of an incremental global route that stopped there (GRT-0183),
   it added 195 cells (147 hold buffers; hold +0.2 ps in its own view)
   and routed 2,275 nets again; its router stopped on the same pin, and the
-  second try was still in its first pass when this record was written. It
-  has not yet run to its end on any database.
+  second try counted 16,492 violations after its first pass and was still
+  routing when this record was written. It has not yet run to its end on
+  any database.
 - Flat timing (round 17): hold -18.7 ps at FF from a tile's scan flop into
   the lockup latch after its chain, which sign-off with the tile's views
   does not see, and -20.1 ps in shift from `scan_en`; the flow's
@@ -175,7 +176,7 @@ and its run on a broken copy, then `signoff run --only lock,design,bench`,
 `--only coverage` and `--only mutants` at the top, the tile's flow through placement with the
 floorplan and scan check (`scripts/check_floorplan.tcl`), and
 `signoff run --early` on the placed tile and on the top's synthesized
-netlist. It took 26 minutes on this machine at a low priority beside the top's detailed route (commit d3f56b3; 24 minutes at 7880f33, 21 at d611408).
+netlist. It took 23 minutes on this machine at a low priority beside an ECO's detailed route (commit f9af8a8; 26 at d3f56b3, 24 at 7880f33, 21 at d611408).
 
 Other targets:
 
