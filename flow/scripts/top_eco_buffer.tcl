@@ -89,7 +89,6 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -verbose
 
 # Only new and resized cells move: the others are locked around the
 # legalization and placed again after it.
-lassign [eco_snapshot] cells_mid nets_mid
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
