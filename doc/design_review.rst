@@ -325,9 +325,10 @@ the last column.
        ``scan_out[15]`` by 55.7 ps, in those modes.
      - medium
      - The flow's constraints give the scan ports 425 ps (commit 9480982).
-     - Round 17, built on it: every scan port meets setup and hold in
-       every mode at sign-off (``runs/top_route_09.rst``); its global route
-       showed the finding S16.
+     - Round 17, built on it: every scan port meets setup in every mode at
+       sign-off; ``scan_in[31]`` still misses hold at FF by 3.5 ps in func,
+       capture and bist (round 15: 6.3 ps) (``runs/top_route_09.rst``); its
+       global route showed the finding S16.
    * - S15
      - A requantizer select net of the tile, fanout 98, met the slew limit
        on the repair's estimates and broke it on its routed wire: 15 pins

@@ -134,7 +134,7 @@ item                                         round 15                   round 17
 setup, SS, func                              -86.7 ps (``scan_in[4]``)  met
 scan outputs, SS                             -55.7 ps                   met
 setup in capture, ``rst_n`` to ``ev_ready``  +33.2 ps                   -30.4 ps
-hold, FF, func, capture, bist                -6.3 ps (a scan input)     -4.6 ps (into a lockup latch)
+hold, FF, func, capture, bist                -6.3 ps (a scan input)     -4.6 ps (3 endpoints)
 hold, FF, shift                              -14.3 ps, 49 endpoints     -17.0 ps, 50 endpoints
 slew, SS                                     136 pins, 0.692 ns         119 pins, 0.637 ns
 router violations                            373                        390
@@ -156,8 +156,11 @@ The misses, by path:
   its cells of the fastest flavour already. A buffer on that wire, or a
   reset pin placed nearer the event input, could mend it; neither was
   tried.
-- Hold at FF into ``scan_lockup_11_0`` from ``u_sequencer/sram_tag[10]``,
-  -4.6 ps, 3 endpoints, in func, capture and bist.
+- Hold at FF in func, capture and bist on 3 endpoints: into
+  ``scan_lockup_11_0`` from ``u_sequencer/sram_tag[10]`` (-4.6 ps), into
+  ``scan_lockup_10_0`` from ``u_control/u_weight/staging_q[87]`` (-4.4 ps),
+  and from ``scan_in[31]`` into ``g_column[3].u_column/bc_weight[100]``'s
+  scan input (-3.5 ps; round 15: -6.3 ps from the same port).
 - Hold in shift from the register port's held write data into the
   register file, -17.0 ps at FF (50 endpoints) and -2.7 ps at TT (7): the
   same paths as in rounds 14 and 15, whose cells are of the slowest
@@ -306,7 +309,7 @@ What comes next
   into the register port bounded by ``reg_clk``'s period), with the buffer
   ECO once it runs to its end: the slew of the long broadcast wires, the
   shift-mode hold from the register port to the register file, and the
-  hold into the lockup latch.
+  hold into two lockup latches and from ``scan_in[31]``.
 - ``rst_n`` to ``ev_ready`` in capture (-30.4 ps): a buffer on its long
   wire, or the reset pin nearer the event input.
 - The spine's pin fields of columns 1 and 2, where the router leaves about

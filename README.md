@@ -26,8 +26,9 @@ adt_top` with the misses listed in `signoff/pending`. Round 17
 threshold ECO, reads `SIGNOFF OPEN adt_top` (20 checks pass, and every
 check that does not pass is on the pending list). Every path meets setup
 at SS in the func, shift and bist modes, the scan ports' too; it misses setup in
-capture from `rst_n` to `ev_ready` (-30.4 ps), hold at FF into one lockup
-latch (-4.6 ps, 3 endpoints) and in shift from the register port's held
+capture from `rst_n` to `ev_ready` (-30.4 ps), hold at FF on 3 endpoints
+(-4.6 and -4.4 ps into two lockup latches, -3.5 ps from `scan_in[31]`)
+and in shift from the register port's held
 write data to the register file (-17.0 ps, 50 endpoints); 119 pins break
 the slew limit (0.637 ns at most, long broadcast wires); its router left
 390 violations, 356 of them in the spine's pin fields, where sign-off finds
@@ -62,7 +63,7 @@ section lists, each change with its reason (commits cf66208, 463ee59,
 | top cells of its own | 23,000 planned (limit 39,000) | 22,886 synthesized | `runs/top_route_01.rst` |
 | top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches, round 5; 1,191 to 1,193 (0.17%), rounds 13, 15 and 17; shift simulation passes on those rounds' routed netlists | `runs/top_route_02.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
-| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps; round 14 routed (no ECO): setup -164.3 ps (SS), hold -9.2 ps (func, FF), -61.8 ps (shift, SS), and flat -38.3 ps (func, FF); round 15 at global route: +29.5 ps, +6.2 ps; round 15 routed, after the threshold ECO: every core path met at SS, setup -86.7 ps from a scan input and -55.7 ps into a scan output, hold -6.3 ps (func, FF, a scan input) and -14.3 ps (shift, FF); round 17 routed, after the threshold ECO: setup met at SS in func, shift and bist, -30.4 ps in capture (`rst_n` to `ev_ready`), hold -4.6 ps (func, capture, bist, FF, into a lockup latch) and -17.0 ps (shift, FF); flat -18.7 ps (func, FF, into a lockup latch) | `runs/top_route_02.rst`, `runs/top_route_04.rst` to `runs/top_route_09.rst` |
+| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps; round 14 routed (no ECO): setup -164.3 ps (SS), hold -9.2 ps (func, FF), -61.8 ps (shift, SS), and flat -38.3 ps (func, FF); round 15 at global route: +29.5 ps, +6.2 ps; round 15 routed, after the threshold ECO: every core path met at SS, setup -86.7 ps from a scan input and -55.7 ps into a scan output, hold -6.3 ps (func, FF, a scan input) and -14.3 ps (shift, FF); round 17 routed, after the threshold ECO: setup met at SS in func, shift and bist, -30.4 ps in capture (`rst_n` to `ev_ready`), hold -4.6 ps (func, capture, bist, FF, into a lockup latch; 3 endpoints, `scan_in[31]` among them) and -17.0 ps (shift, FF); flat -18.7 ps (func, FF, into a lockup latch) | `runs/top_route_02.rst`, `runs/top_route_04.rst` to `runs/top_route_09.rst` |
 | top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off; round 15: 2 and 2 overflow (no track there), 373 router violations, 147 shorts at sign-off's routing check, 12 DRC markers in 2 rules and 52 LVS shorts; round 17: 7 and 6 overflow, 390 router violations, 170 shorts at sign-off's routing check, 18 DRC markers in 5 rules and 44 LVS shorts | `runs/top_route_02.rst` to `runs/top_route_09.rst` |
 | top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS); round 14 routed: 1.32% (VDD), 1.39% (VSS); round 15 routed, six straps without stacks in the spine: 1.83% (VDD), 1.99% (VSS); round 17 routed: 1.86% (VDD) and 1.99% (VSS); estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst` |
 | top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527; round 13 routed: 211, 436, 410, 405 against 583 (M4 and M6 no longer held back); round 15 routed: 255, 435, 419, 406 against 583; round 17 routed: 252, 441, 419, 411 against 583 | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst` |
@@ -88,8 +89,9 @@ its figure. In short:
 - Timing at the top (round 17 after the ECO): setup in capture from
   `rst_n` to `ev_ready` (-30.4 ps), where test mode passes the reset pin
   to the gate that drops `ev_ready`, through a long wire; the path has no
-  exception, as it is real in capture. Hold at FF into one lockup latch
-  (-4.6 ps, 3 endpoints), and in shift from the register port's held write
+  exception, as it is real in capture. Hold at FF on 3 endpoints (-4.6
+  and -4.4 ps into two lockup latches, -3.5 ps from `scan_in[31]` into a
+  broadcast register's scan input), and in shift from the register port's held write
   data into the register file (-17.0 ps, 50 endpoints), whose cells are all
   of the slowest flavour, so only buffers, and routing, mend them; 119 pins
   over the slew limit on long broadcast wires (0.637 ns at most).
