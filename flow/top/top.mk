@@ -53,7 +53,7 @@ TOP_GEOMETRY = $(foreach name,SPINE_HEIGHT CHANNEL_WIDTH DIE_MARGIN,\
 TOP_FENCES := $(shell sed -n '/^export TOP_FENCES/,/[^\\]$$/p' flow/top/config.mk | \
 	sed -e 's/^export TOP_FENCES = //' -e 's/\\$$//')
 
-.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-eco top-final top-cuts top-check top-overlap-fault top-picture top-clean
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-fill top-eco top-final top-cuts top-check top-overlap-fault top-picture top-clean
 
 # STAGES
 # As at the tile, a stage runs only when the content of its inputs changed,
@@ -125,12 +125,17 @@ top-grt: top-cts
 
 # Filler cells are placed by a step of our own (flow/scripts/top_fill.tcl),
 # since the flow's ends with a placement check that the tiles' bounding boxes
-# fail.
+# fail. It is a stage of its own, so that a change to it keeps the detailed
+# route.
 top-route: top-grt
-	$(call top_route_stage,route,$(TOP_STAMPS)/grt.sha flow/scripts/top_drt_layers.tcl flow/scripts/top_fill.tcl \
-		flow/scripts/top_place_check.tcl,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc) \
-		bash -c '$(TOP_ROUTE_FLOW) do-5_2_route && \
-			$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell && \
+	$(call top_route_stage,route,$(TOP_STAMPS)/grt.sha flow/scripts/top_drt_layers.tcl \
+		flow/scripts/top_place_check.tcl,5_2_route.odb) \
+		bash -c '$(TOP_ROUTE_FLOW) do-5_2_route'
+
+top-fill: top-route
+	$(call top_stage,fill,$(TOP_STAMPS)/route.sha flow/scripts/top_fill.tcl flow/scripts/top_stack_release.tcl \
+		flow/scripts/top_geometry.tcl flow/scripts/top_place_check.tcl,5_3_fillcell.odb 5_route.odb 5_route.sdc) \
+		bash -c '$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell && \
 			test -s $(TOP_RESULTS)/5_3_fillcell.odb && $(TOP_FLOW) do-5_route do-5_route.sdc'
 
 # The timing ECO on the routed top writes the database that the flow's
@@ -175,8 +180,8 @@ else
 $(error TOP_ECO is vt, buffer, repair or none, not $(TOP_ECO))
 endif
 
-top-eco: top-route
-	$(call top_route_stage,eco,$(TOP_STAMPS)/route.sha $(TOP_ECO_SCRIPT) $(TOP_ECO_MORE) flow/scripts/top_eco_extract.tcl constraints/adt_top.sdc flow/scripts/top_final_names.tcl \
+top-eco: top-fill
+	$(call top_route_stage,eco,$(TOP_STAMPS)/fill.sha $(TOP_ECO_SCRIPT) $(TOP_ECO_MORE) flow/scripts/top_eco_extract.tcl constraints/adt_top.sdc flow/scripts/top_final_names.tcl \
 		flow/scripts/top_grt_layers.tcl flow/scripts/top_drt_layers.tcl \
 		flow/scripts/top_place_check.tcl,6_1_fill.odb 6_1_fill.sdc) \
 		bash -c '$(TOP_ECO_FIRST) $(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco && \
