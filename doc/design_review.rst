@@ -372,8 +372,12 @@ the last column.
        pins (``scripts/check_clock_trunk.py``, commit f0ee9ee), before a
        detailed route of two hours.
      - The check fails on round 18's global route (75.3 um) and passes on
-       round 17's (14.9 um) and round 18b's (4.7 um). Open: no top has
-       been built without the margin since.
+       round 17's (14.9 um), round 18b's (4.7 um) and round 19's (4.7 um).
+       Round 19, without the margin, routed with hold misses at FF of 7.5
+       ps (func) and 17.9 ps (shift) against round 18's 81.2 ps
+       (``runs/top_route_11.rst``). Open: its clock port skew (84.5 ps, 2
+       registers) and clock slew at TT (67.8 ps, a delay buffer of the tree
+       driving 17 flops over 65 um) fail.
    * - S18
      - Most of the spine's router violations stand at the via stacks that
        each M7 strap drops onto every rail there, a 0.51 um bar on M3 and
@@ -385,8 +389,13 @@ the last column.
      - Hard placement blockages over the stacked straps in the pin fields,
        from legalization on (``flow/scripts/top_stack_keepout.tcl``,
        commits 352302c to c71d333).
-     - Open: round 18b, built with it to global route, placed and legalized
-       cleanly (1,704 pieces, about 220 um2) and passed the trunk check;
-       routed with round 18's slew margin still in, it left 1,812 router
-       violations against round 18's 1,863 (3% fewer); where they lie was
-       not read, and no top without the margin has been routed with it.
+     - Open, and the keep-out not shown to help: round 18b, with round
+       18's slew margin, left 1,812 router violations against round 18's
+       1,863 (3% fewer). Round 19, without the margin, left 611 against
+       round 17's 390, 256 in column 3's field and 193 in column 2's
+       against 79 and 58 (``runs/top_route_11.rst``). Its sign-off found
+       261 n-wells without a tap in the spine, where the blockages had kept
+       the filler cells out; the fill step now takes them off first
+       (``flow/scripts/top_stack_release.tcl``, commit 86670e2), and round
+       19f, the same routed database with the fill redone, passes the
+       wells item.

@@ -314,3 +314,23 @@ Each run's record is beside this file.
      - 55, 48 after the repair
      - 1,812 router violations after eight passes (round 18: 1,863); the clock trunk check passes (4.7 um)
      - not read
+   * - top_route_11 (round 19 routed)
+     - a8a4d87
+     - adt_top
+     - GDS and full sign-off, threshold ECO
+     - -93.6 (sign-off, SS, ``u_sequencer/active`` into the bias bank's clock gates); ``rst_n`` to ``ev_ready`` +42.8
+     - -5,588 (sign-off, 116 endpoints)
+     - -7.5 (FF, func, 24 endpoints), -17.9 (FF, shift, 74), sign-off
+     - 15 after the repair
+     - 611 router violations; sign-off: SIGNOFF FAIL, 18 passed; failed: lvs (261 n-wells without a tap where the keep-out kept fillers out), clocks (slew 67.8 ps at TT, port skew 84.5 ps), ir (2.59% VDD, 2.05% VSS, estimates); 29 DRC markers in 5 rules, 69 LVS shorts (see record)
+     - 5,443.0 (sign-off)
+   * - top_route_11 (round 19f, fill redone)
+     - a8a4d87 with 86670e2's fill
+     - adt_top
+     - fill, ECO, GDS and full sign-off on round 19's routed database
+     - -93.6 (sign-off, as round 19)
+     - -5,588 (sign-off, 116 endpoints)
+     - -7.5 (FF, func), -17.9 (FF, shift), sign-off
+     - as round 19
+     - sign-off: SIGNOFF FAIL, 18 passed; failed: ir (2.45% VDD, 2.05% VSS, estimates), clocks; the LVS wells item passes, 69 LVS shorts
+     - 5,443.0 (sign-off)

@@ -9,7 +9,7 @@ copies of one L-shaped tile (`adt_tile`) under a top (`adt_top`) that holds
 the weight, centroid and spy-buffer SRAMs, the registers, memory BIST and an
 IEEE 1149.1 TAP.
 
-![Round 18 routed: the top's cells, the tiles and SRAMs, and in black the router's 1,863 violations](runs/img/top_route_10_r18_drc.png)
+![Round 19 routed: the top's cells, the tiles and SRAMs, and in black the router's 611 violations](runs/img/top_route_11_r19_drc.png)
 
 The design is **not signed off** as a whole. The tile (`adt_tile`) as
 first built, with its pins in groups, was signed off: `SIGNOFF PASS
@@ -19,33 +19,33 @@ spread over its whole spine-facing edge (rounds 14 to 17); round 17's,
 which bounds fanout at 32 in the flow, is signed off: `SIGNOFF PASS
 adt_tile`, 26 checks, setup +33.6 ps and hold +6.9 ps (commit 5ecb854,
 `runs/top_route_08.rst`). The top (`adt_top`) has been taken from
-synthesis to GDS seven times (rounds 5, 12b, 13, 14, 15, 17 and 18) and
+synthesis to GDS eight times (rounds 5, 12b, 13, 14, 15, 17, 18 and 19) and
 judged by `signoff run` in full, each `SIGNOFF FAIL adt_top` or `SIGNOFF
 OPEN adt_top` with the misses listed in `signoff/pending`. Round 17
-(`runs/top_route_09.rst`) is the best routed database: `SIGNOFF OPEN
+(`runs/top_route_09.rst`) is still the best routed database: `SIGNOFF OPEN
 adt_top`, 20 checks pass and every other is on the pending list; it
 misses setup in capture from `rst_n` to `ev_ready` (-30.4 ps), hold at FF
-by a few picoseconds (-4.6 ps into a lockup latch, -17.0 ps in shift from
-the register port's held write data to the register file), 119 pins over
-the slew limit on long broadcast wires, and its router left 390
-violations in the spine's pin fields, where sign-off finds 44 LVS shorts
-and 18 DRC markers. Round 18 (`runs/top_route_10.rst`) took the flow's
-constraints for the scan inputs into the register port, a tighter flow
-bound from `rst_n` to `ev_ready` and a 20% slew margin: the capture path
-now meets (+103.1 ps), but the margin put more buffers where the
-broadcast wires enter column 1's pin field, the router left 1,863
-violations, and the global route took the spine's clock net down to the
-south edge and back, so the west half of the spine's tree came out about
-110 ps late at FF. It reads `SIGNOFF FAIL adt_top` (19 checks pass; clock
-port skew 64.8 ps against 47.05 ps fails, hold misses by 81.2 ps at FF on
-601 endpoints, 131 LVS shorts, 104 DRC markers). The margin is taken out
-again, the global route now stops the build on such a clock detour
-(`scripts/check_clock_trunk.py`), and a placement keep-out under the
-spine's stacked straps (`flow/scripts/top_stack_keepout.tcl`) has been
-built and routed (round 18b, with the slew margin still in): 1,812
-router violations against round 18's 1,863. IR drop passes (round
-18: 1.78% VDD, 1.52% VSS, estimates), and the
-`levels` check passes on the signed-off tile. An ECO that buffers and
+by 4.6 ps in func and 17.0 ps in shift (from the register port's held
+write data to the register file), 119 pins over the slew limit on long
+broadcast wires, and its router left 390 violations in the spine's pin
+fields, where sign-off finds 44 LVS shorts and 18 DRC markers. Round 18
+(`runs/top_route_10.rst`) added a 20% slew margin, which crowded column 1's
+pin field (1,863 router violations), and its global route took the
+spine's clock net to the south edge and back (hold -81.2 ps at FF). Round
+19 (`runs/top_route_11.rst`, commit a8a4d87) is main's flow: no slew
+margin, a placement keep-out under the spine's stacked straps
+(`flow/scripts/top_stack_keepout.tcl`) and the global route's check of the
+clock trunk, which passed. Its capture path meets (+42.8 ps) and hold is
+back to a few picoseconds, but the router left 611 violations (the
+keep-out did not lower them against round 17), setup misses by 93.6 ps at
+SS on a wire buffer placed 43 um off the spine, the tree's clock slew
+misses at TT (67.8 ps against 60 ps) and IR drop reads 2.59% on VDD
+(estimate). Its sign-off also found 261 n-wells without a tap, where the
+keep-out's blockages had kept the filler cells out; the fill step now
+takes them off first (commit 86670e2), and round 19f, the same routed
+database with the fill redone, passes the wells item and reads `SIGNOFF FAIL adt_top` (18 passed; ir
+and clocks fail, both now on the pending list).
+The tile's `levels` check passes on the signed-off tile. An ECO that buffers and
 routes (`TOP_ECO=buffer`) has not yet run to its end. The RTL was frozen at commit
 5d98df5 and has changed since only as the specification's RTL freeze
 section lists, each change with its reason (commits cf66208, 463ee59,
@@ -65,17 +65,17 @@ section lists, each change with its reason (commits cf66208, 463ee59,
 | tile DRC, LVS | no class beyond a stock block's, clean | pass, pass | `runs/tile_route_01.rst` |
 | tile cells | about 24,000 (limit 72,000) | 25,297 synthesized | `runs/tile_place_01.rst` |
 | tile utilization at floorplan | 58% of the L | 58.0% | `runs/tile_place_01.rst` |
-| SLVT share | at most 35% a level | tile 13.9% (routed); top 22.1% of its own cells, 14.9% with the tiles (round 5, routed); round 14 routed: tile 14.0%, top 17.4%, 14.4% with the tiles; round 15 routed, after the threshold ECO: tile 13.9%, top 18.7%, 14.5% with the tiles; round 17 the same (6,210 SLVT of the top's 33,126 cells); round 18: top 19.0% (6,381 of 33,635), 14.6% with the tiles | `scripts/check_slvt.py`, `runs/top_route_02.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst` |
-| whole design | about 205,000 instances | 263,253 standard cells (30,277 of the top's own, 29,122 a tile, fill and taps left out) and 3 SRAMs, round 5 routed; 264,258 (32,074 and 29,023), round 14 routed; 265,709 (33,269 and 29,055), round 15 routed; 265,774 (33,126 and 29,081), round 17 routed; 266,283 (33,635 and 29,081), round 18 routed | `scripts/check_slvt.py`, `runs/top_route_02.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst` |
+| SLVT share | at most 35% a level | tile 13.9% (routed); top 22.1% of its own cells, 14.9% with the tiles (round 5, routed); round 14 routed: tile 14.0%, top 17.4%, 14.4% with the tiles; round 15 routed, after the threshold ECO: tile 13.9%, top 18.7%, 14.5% with the tiles; round 17 the same (6,210 SLVT of the top's 33,126 cells); round 18: top 19.0% (6,381 of 33,635), 14.6% with the tiles; round 19: top 17.9% (6,404 of 35,763), 14.5% with the tiles | `scripts/check_slvt.py`, `runs/top_route_02.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst` |
+| whole design | about 205,000 instances | 263,253 standard cells (30,277 of the top's own, 29,122 a tile, fill and taps left out) and 3 SRAMs, round 5 routed; 264,258 (32,074 and 29,023), round 14 routed; 265,709 (33,269 and 29,055), round 15 routed; 265,774 (33,126 and 29,081), round 17 routed; 266,283 (33,635 and 29,081), round 18 routed; 268,411 (35,763 and 29,081), round 19 routed | `scripts/check_slvt.py`, `runs/top_route_02.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst` |
 | tile scan chains | 8, within one flop | 498 and 499, shift simulation passes on the routed netlist | `scripts/scan_shift.py` |
 | top cells of its own | 23,000 planned (limit 39,000) | 22,886 synthesized | `runs/top_route_01.rst` |
-| top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches, round 5; 1,191 to 1,193 (0.17%), rounds 13, 15, 17 and 18; shift simulation passes on those rounds' routed netlists | `runs/top_route_02.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst` |
+| top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches, round 5; 1,191 to 1,193 (0.17%), rounds 13, 15, 17, 18 and 19; shift simulation passes on those rounds' routed netlists | `runs/top_route_02.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
-| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps; round 14 routed (no ECO): setup -164.3 ps (SS), hold -9.2 ps (func, FF), -61.8 ps (shift, SS), and flat -38.3 ps (func, FF); round 15 at global route: +29.5 ps, +6.2 ps; round 15 routed, after the threshold ECO: every core path met at SS, setup -86.7 ps from a scan input and -55.7 ps into a scan output, hold -6.3 ps (func, FF, a scan input) and -14.3 ps (shift, FF); round 17 routed, after the threshold ECO: setup met at SS in func, shift and bist, -30.4 ps in capture (`rst_n` to `ev_ready`), hold -4.6 ps (func, capture, bist, FF, into a lockup latch; 3 endpoints, `scan_in[31]` among them) and -17.0 ps (shift, FF); flat -18.7 ps (func, FF, into a lockup latch); round 18 routed, after the threshold ECO: `rst_n` to `ev_ready` met (+103.1 ps), setup -84.0 ps (func, capture, bist, SS, into `scan_out[6]`), hold -81.2 ps (FF, 601 endpoints in func, 650 in shift), from a clock detour at global route | `runs/top_route_02.rst`, `runs/top_route_04.rst` to `runs/top_route_10.rst` |
-| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off; round 15: 2 and 2 overflow (no track there), 373 router violations, 147 shorts at sign-off's routing check, 12 DRC markers in 2 rules and 52 LVS shorts; round 17: 7 and 6 overflow, 390 router violations, 170 shorts at sign-off's routing check, 18 DRC markers in 5 rules and 44 LVS shorts; round 18 (20% slew margin): 31 and 34 overflow, 1,863 router violations, 698 shorts, 104 DRC markers in 13 rules and 131 LVS shorts | `runs/top_route_02.rst` to `runs/top_route_10.rst` |
-| top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS); round 14 routed: 1.32% (VDD), 1.39% (VSS); round 15 routed, six straps without stacks in the spine: 1.83% (VDD), 1.99% (VSS); round 17 routed: 1.86% (VDD) and 1.99% (VSS); round 18 routed: 1.78% (VDD) and 1.52% (VSS); estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst` |
-| top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527; round 13 routed: 211, 436, 410, 405 against 583 (M4 and M6 no longer held back); round 15 routed: 255, 435, 419, 406 against 583; round 17 routed: 252, 441, 419, 411 against 583; round 18 routed: 260, 442, 419, 408 | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (first tile), SIGNOFF FAIL on electrical (round 15's tile, 25 checks pass), SIGNOFF PASS (round 17's tile, 26 checks); top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them; round 14: 19, clocks among them; round 15: 18, clocks failing only on a pending row to remove; round 17: SIGNOFF OPEN, 20 passed, every miss on the pending list; round 18: SIGNOFF FAIL, 19 passed, clocks failing on port skew) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst` |
+| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps; round 14 routed (no ECO): setup -164.3 ps (SS), hold -9.2 ps (func, FF), -61.8 ps (shift, SS), and flat -38.3 ps (func, FF); round 15 at global route: +29.5 ps, +6.2 ps; round 15 routed, after the threshold ECO: every core path met at SS, setup -86.7 ps from a scan input and -55.7 ps into a scan output, hold -6.3 ps (func, FF, a scan input) and -14.3 ps (shift, FF); round 17 routed, after the threshold ECO: setup met at SS in func, shift and bist, -30.4 ps in capture (`rst_n` to `ev_ready`), hold -4.6 ps (func, capture, bist, FF, into a lockup latch; 3 endpoints, `scan_in[31]` among them) and -17.0 ps (shift, FF); flat -18.7 ps (func, FF, into a lockup latch); round 18 routed, after the threshold ECO: `rst_n` to `ev_ready` met (+103.1 ps), setup -84.0 ps (func, capture, bist, SS, into `scan_out[6]`), hold -81.2 ps (FF, 601 endpoints in func, 650 in shift), from a clock detour at global route; round 19 routed, after the threshold ECO: `rst_n` to `ev_ready` +42.8 ps, setup -93.6 ps (func, capture, bist, SS, 116 endpoints), hold -7.5 ps (func, FF, 24 endpoints) and -17.9 ps (shift, FF, 74); flat -24.1 ps (func, FF, into a lockup latch) | `runs/top_route_02.rst`, `runs/top_route_04.rst` to `runs/top_route_11.rst` |
+| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off; round 15: 2 and 2 overflow (no track there), 373 router violations, 147 shorts at sign-off's routing check, 12 DRC markers in 2 rules and 52 LVS shorts; round 17: 7 and 6 overflow, 390 router violations, 170 shorts at sign-off's routing check, 18 DRC markers in 5 rules and 44 LVS shorts; round 18 (20% slew margin): 31 and 34 overflow, 1,863 router violations, 698 shorts, 104 DRC markers in 13 rules and 131 LVS shorts; round 19 (keep-out, no margin): 15 overflow after the repair, 611 router violations, 287 shorts at sign-off's routing check, 29 DRC markers in 5 rules, 69 LVS shorts | `runs/top_route_02.rst` to `runs/top_route_11.rst` |
+| top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS); round 14 routed: 1.32% (VDD), 1.39% (VSS); round 15 routed, six straps without stacks in the spine: 1.83% (VDD), 1.99% (VSS); round 17 routed: 1.86% (VDD) and 1.99% (VSS); round 18 routed: 1.78% (VDD) and 1.52% (VSS); round 19 routed: 2.59% (VDD) and 2.05% (VSS), round 19f (fill redone) 2.45% and 2.05%; estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst` |
+| top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527; round 13 routed: 211, 436, 410, 405 against 583 (M4 and M6 no longer held back); round 15 routed: 255, 435, 419, 406 against 583; round 17 routed: 252, 441, 419, 411 against 583; round 18 routed: 260, 442, 419, 408; round 19 routed: 244, 444, 419, 411 | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (first tile), SIGNOFF FAIL on electrical (round 15's tile, 25 checks pass), SIGNOFF PASS (round 17's tile, 26 checks); top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them; round 14: 19, clocks among them; round 15: 18, clocks failing only on a pending row to remove; round 17: SIGNOFF OPEN, 20 passed, every miss on the pending list; round 18: SIGNOFF FAIL, 19 passed, clocks failing on port skew; round 19: SIGNOFF FAIL, 18 passed, lvs, clocks and ir failing; round 19f, its fill redone: SIGNOFF FAIL, 18 passed, ir and clocks failing) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
 views and abstract models, so the top's timing is an estimate.
@@ -85,19 +85,22 @@ views and abstract models, so the top's timing is an estimate.
 Every miss of the top's sign-off run is a row of `signoff/pending`, with
 its figure. In short:
 
-- The next top, on main's flow: the flow's constraints of rounds 17 and
-  18, no slew margin, the keep-out under the spine's stacked straps, and
-  the global route's check of the clock trunk. Round 18b's database has
-  the keep-out and passed that check at global route; routed with the
-  slew margin still in, it left 1,812 router violations against round
-  18's 1,863, and its ECO, final and sign-off were not run
-  (`runs/top_route_10.rst`).
+- Round 19 (`runs/top_route_11.rst`) on main's flow. What to change
+  next, from its reports: the keep-out under the stacked straps did not
+  lower the router's violations (611 against round 17's 390, most in the
+  fields of columns 2 and 3), so it is a candidate to take out again; a
+  repair buffer placed 43 um off the spine sets the setup miss; the tree's
+  delay buffer `delaybuf_10_clk` drives 17 flops over 65 um of the spine
+  (clock slew at TT); VDD drop rose with power (58.71 mW against 55.91).
+  None of these was tried in this round.
 - Routing. Round 17's router left 390 violations (round 15: 373), 356 in
   the spine's band at y = 68 to 82 um, most in the pin fields of columns 1
   and 2 (M2 to M4 shorts and end-of-line rules), 108 of them naming a
   supply net; sign-off finds 44 LVS shorts there (round 15: 52). Most lie
   within 1 um of an M7 strap's via stacks (design review S18). Round 18,
-  with more buffers there, left 1,863, with 131 LVS shorts.
+  with more buffers there, left 1,863, with 131 LVS shorts. Round 19, with
+  a placement keep-out under those stacks, left 611 (575 in the spine's
+  band), with 69 LVS shorts and 29 DRC markers.
 - Timing at the top. Round 17 after the ECO: setup in capture from
   `rst_n` to `ev_ready` (-30.4 ps), hold at FF on 3 endpoints (-4.6 and
   -4.4 ps into two lockup latches, -3.5 ps from `scan_in[31]`), and in
@@ -107,11 +110,18 @@ its figure. In short:
   (+103.1 ps, from the flow's tighter bound) but misses hold at FF by
   81.2 ps on 601 endpoints, clock port skew by 17.8 ps and setup into
   `scan_out[6]` by 84.0 ps, all from the late west half of the spine's
-  clock tree (design review S17); 83 pins over the slew limit.
+  clock tree (design review S17); 83 pins over the slew limit. Round 19
+  meets the capture path (+42.8 ps) but misses setup at SS by 93.6 ps (116
+  endpoints, from `u_sequencer/active` through a far-placed wire buffer
+  into the bias bank's clock gates), hold at FF by 7.5 ps in func and 17.9
+  ps in shift, clock slew at TT (67.8 ps against 60 ps on 14 pins) and
+  port skew (84.5 ps, 2 registers); 138 pins over the slew limit.
   `ev_ready`'s path from the core reset's synchronizer is false in the
   func and bist modes and in the flow, as `tests/formal/` proves.
 - IR drop. Round 17 reads 1.86% (VDD) and 1.99% (VSS) against 2%, round
-  18 1.78% and 1.52% (estimates); VSS leaves little margin.
+  18 1.78% and 1.52%, round 19 2.59% and 2.05%, round 19f 2.45% and 2.05% (estimates);
+  round 19 fails, at a wire buffer at the spine's east end on VDD and at
+  pocket 1's clock leaf buffer on VSS.
 - The ECO that routes. The threshold ECO moves no wire. The buffer ECO
   (`TOP_ECO=buffer`, `runs/top_route_09.rst`) extracts in a session of its
   own and routes only the nets that it changed and their neighbours'. On
@@ -124,7 +134,9 @@ its figure. In short:
   second try counted 16,492 violations after its first pass and was
   stopped in its second pass, unfinished, when the session that ran it
   ended. It has not yet run to its end on any database.
-- Flat timing. Round 18 fails as sign-off does (hold -81.2 ps at FF, -88.2
+- Flat timing. Round 19: setup -93.6 ps at SS as sign-off, hold -24.1 ps
+  at FF from `u_tile_0`'s last scan flop into `scan_lockup_0_1`, -33.0 ps
+  at FF in shift from `scan_en`. Round 18 fails as sign-off does (hold -81.2 ps at FF, -88.2
   ps in shift from `scan_en`, setup -34.7 ps into `scan_out[12]`), from the
   same clock detour. Round 17: hold -18.7 ps at FF from a tile's scan flop into
   the lockup latch after its chain, which sign-off with the tile's views
@@ -134,8 +146,8 @@ its figure. In short:
   macro overlap; `scripts/check_l_overlap.py` stands in) and cannot take the
   tiles' scan inputs under `[[inserted]]` (equiv and rtl; the scan shift
   simulation stands in). These rows start with 'tool:'; each was tried again
-  with signoff 1.6d in the full runs of rounds 14, 15 and 17 and failed the
-  same way.
+  with signoff 1.6d in the full runs of rounds 14, 15, 17, 18 and 19 and
+  failed the same way.
 - One mutant survived at the top in the runs on the RTL of cf66208
   (`adt_batch_table.sv`, `collect_valid[3]` inverted); later draws caught
   all 30. For the RTL of 0767181 the fault cannot reach an output: the
@@ -201,7 +213,7 @@ Other targets:
 | target | does |
 |---|---|
 | `make tile-place`, `make top-place` | each level through placement (the top's with its scan chains stitched) |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-views` | the top's clock tree, global route with repair, detailed route with fill, timing ECO on the routed database (`TOP_ECO=vt`, the default, swaps threshold flavours from a SPEF extracted in a session of its own, so nothing is routed again; `TOP_ECO=buffer` first repairs slew, capacitance and hold by buffering from its own extraction, routes the touched nets again and then swaps flavours, not yet run to its end; `TOP_ECO=repair`, its older form, extracts in the session that routes, never run to its end; `TOP_ECO=none` passes it on unchanged), final report and GDS with the tile's GDS copied in, and its LEF, Liberty at SS and FF, chain file and BIST SVF; `TOP_WORK=FOLDER` builds in another folder |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-fill`, `make top-eco`, `make top-final`, `make top-views` | the top's clock tree, global route with repair, detailed route, filler cells (with the spine keep-out's blockages taken off first), timing ECO on the routed database (`TOP_ECO=vt`, the default, swaps threshold flavours from a SPEF extracted in a session of its own, so nothing is routed again; `TOP_ECO=buffer` first repairs slew, capacitance and hold by buffering from its own extraction, routes the touched nets again and then swaps flavours, not yet run to its end; `TOP_ECO=repair`, its older form, extracts in the session that routes, never run to its end; `TOP_ECO=none` passes it on unchanged), final report and GDS with the tile's GDS copied in, and its LEF, Liberty at SS and FF, chain file and BIST SVF; `TOP_WORK=FOLDER` builds in another folder |
 | `make tile-final`, `make tile-views` | the routed tile and GDS; its LEF, Liberty at SS, TT and FF, and chain file |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each, and the own checks |
 | `make views` | the hand-off views of both levels in `build/handoff` |
