@@ -128,8 +128,7 @@ top-grt: top-cts
 # fail. It is a stage of its own, so that a change to it keeps the detailed
 # route.
 top-route: top-grt
-	$(call top_route_stage,route,$(TOP_STAMPS)/grt.sha flow/scripts/top_drt_layers.tcl \
-		flow/scripts/top_place_check.tcl,5_2_route.odb) \
+	$(call top_route_stage,route,$(TOP_STAMPS)/grt.sha flow/scripts/top_drt_layers.tcl,5_2_route.odb) \
 		bash -c '$(TOP_ROUTE_FLOW) do-5_2_route'
 
 top-fill: top-route
