@@ -144,6 +144,16 @@ set_false_path -hold -from [get_ports {scan_en test_mode}] ;# static during capt
 # the register port's held write data into the register file).
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] ;# one core period across the handshake synchronizers
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] ;# one core period across the handshake synchronizers
+# The flow repairs hold from reg_clk to clk with 25 ps more uncertainty than
+# elsewhere. Repaired to the flow's 10 ps margin, these paths (the register
+# port's held write data into the register file) missed hold at FF in shift
+# after routing in every round since: -14.3 ps (round 15), -17.0 ps (round
+# 17) and -17.9 ps (round 19), on 49 to 74 endpoints, while the rest of the
+# design held its margin to within a few picoseconds. Sign-off's modes and
+# the timing view keep the common 8 ps.
+if {![info exists top_mode] || $top_mode ne "view"} {
+  set_clock_uncertainty -hold 33 -from [get_clocks reg_clk] -to [get_clocks clk]
+}
 # Chains that start on a register-port register make each scan input a
 # crossing from clk to reg_clk, captured only in shift, at the tester's
 # 10 ns period (adt_top_shift.sdc times it so). Under the core period the

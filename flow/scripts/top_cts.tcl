@@ -64,11 +64,7 @@ utl::info FLW 1130 "top clock: $moved moves of the tree builder's buffers to the
 
 estimate_parasitics -placement
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
-# A buffer moved to its loads can stand in the spine's keep-out
-# (top_stack_keepout.tcl) and far from its fence; the legalizer may move it
-# twice its default reach.
-detailed_placement -max_displacement {1000 200}
+detailed_placement
 
 source $::env(ADT_ROOT)/flow/scripts/top_post_cts.tcl
 

@@ -13,8 +13,3 @@ foreach inst $::top_gpl_srams {
   [$inst getGroup] removeInst $inst
 }
 utl::info FLW 994 "top global placement: [llength $::top_gpl_srams] SRAMs left their fences"
-
-# No cell under the spine's stacked straps in the pin fields, from
-# legalization on (flow/scripts/top_stack_keepout.tcl).
-source $::env(ADT_ROOT)/flow/scripts/top_stack_keepout.tcl
-top_stack_keepout

@@ -53,7 +53,7 @@ TOP_GEOMETRY = $(foreach name,SPINE_HEIGHT CHANNEL_WIDTH DIE_MARGIN,\
 TOP_FENCES := $(shell sed -n '/^export TOP_FENCES/,/[^\\]$$/p' flow/top/config.mk | \
 	sed -e 's/^export TOP_FENCES = //' -e 's/\\$$//')
 
-.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-fill top-eco top-final top-cuts top-check top-overlap-fault top-picture top-clean
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-route-more top-fill top-eco top-final top-cuts top-check top-overlap-fault top-picture top-clean
 
 # STAGES
 # As at the tile, a stage runs only when the content of its inputs changed,
@@ -80,7 +80,7 @@ top-floorplan: top-synth
 
 top-global-place: top-floorplan
 	$(call top_stage,global_place,$(TOP_STAMPS)/floorplan.sha flow/scripts/top_gpl_l.tcl \
-		flow/scripts/top_fences.tcl flow/scripts/top_gpl_release.tcl flow/scripts/top_stack_keepout.tcl,\
+		flow/scripts/top_fences.tcl flow/scripts/top_gpl_release.tcl,\
 		3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb) \
 		$(TOP_FLOW) $(TOP_RESULTS)/3_4_place_resized.odb
 
@@ -131,9 +131,22 @@ top-route: top-grt
 	$(call top_route_stage,route,$(TOP_STAMPS)/grt.sha flow/scripts/top_drt_layers.tcl,5_2_route.odb) \
 		bash -c '$(TOP_ROUTE_FLOW) do-5_2_route'
 
-top-fill: top-route
-	$(call top_stage,fill,$(TOP_STAMPS)/route.sha flow/scripts/top_fill.tcl flow/scripts/top_stack_release.tcl \
-		flow/scripts/top_geometry.tcl flow/scripts/top_place_check.tcl,5_3_fillcell.odb 5_route.odb 5_route.sdc) \
+# The detailed route goes on from the routed database in a stage of its own
+# (flow/scripts/top_drt_more.tcl), for TOP_DRT_MORE_ITER iterations, so
+# that the first eight iterations are kept when the continuation changes.
+TOP_DRT_MORE_ITER ?= 16
+top-route-more: top-route
+	scripts/stage.py --stamp $(TOP_STAMPS)/route_more.sha --words "$(TOP_DONT_USE)" $(TOP_CORES) \
+		$(TOP_ROUTE_CORES) $(TOP_DRT_MORE_ITER) \
+		--inputs $(TOP_STAMPS)/route.sha flow/scripts/top_drt_more.tcl flow/scripts/top_drt_layers.tcl \
+		--outputs $(TOP_RESULTS)/5_2_route_more.odb -- \
+		bash -c '$(TOP_ROUTE_FLOW) TOP_DRT_MORE_ITER=$(TOP_DRT_MORE_ITER) \
+			run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_drt_more.tcl RUN_LOG_NAME_STEM=5_2_route_more && \
+			test -s $(TOP_RESULTS)/5_2_route_more.odb'
+
+top-fill: top-route-more
+	$(call top_stage,fill,$(TOP_STAMPS)/route_more.sha flow/scripts/top_fill.tcl \
+		flow/scripts/top_place_check.tcl,5_3_fillcell.odb 5_route.odb 5_route.sdc) \
 		bash -c '$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell && \
 			test -s $(TOP_RESULTS)/5_3_fillcell.odb && $(TOP_FLOW) do-5_route do-5_route.sdc'
 
