@@ -213,7 +213,7 @@ Other targets:
 | target | does |
 |---|---|
 | `make tile-place`, `make top-place` | each level through placement (the top's with its scan chains stitched) |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-fill`, `make top-eco`, `make top-final`, `make top-views` | the top's clock tree, global route with repair, detailed route, filler cells (with the spine keep-out's blockages taken off first), timing ECO on the routed database (`TOP_ECO=vt`, the default, swaps threshold flavours from a SPEF extracted in a session of its own, so nothing is routed again; `TOP_ECO=buffer` first repairs slew, capacitance and hold by buffering from its own extraction, routes the touched nets again and then swaps flavours, not yet run to its end; `TOP_ECO=repair`, its older form, extracts in the session that routes, never run to its end; `TOP_ECO=none` passes it on unchanged), final report and GDS with the tile's GDS copied in, and its LEF, Liberty at SS and FF, chain file and BIST SVF; `TOP_WORK=FOLDER` builds in another folder |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-route-more`, `make top-fill`, `make top-eco`, `make top-final`, `make top-views` | the top's clock tree, global route with repair, detailed route (eight iterations), the detailed route continued from the routed database (`TOP_DRT_MORE_ITER` iterations, 16 by default; wired nets keep their wires), filler cells, timing ECO on the routed database (`TOP_ECO=vt`, the default, swaps threshold flavours from a SPEF extracted in a session of its own, so nothing is routed again; `TOP_ECO=buffer` first repairs slew, capacitance and hold by buffering from its own extraction, routes the touched nets again and then swaps flavours, not yet run to its end; `TOP_ECO=repair`, its older form, extracts in the session that routes, never run to its end; `TOP_ECO=none` passes it on unchanged), final report and GDS with the tile's GDS copied in, and its LEF, Liberty at SS and FF, chain file and BIST SVF; `TOP_WORK=FOLDER` builds in another folder |
 | `make tile-final`, `make tile-views` | the routed tile and GDS; its LEF, Liberty at SS, TT and FF, and chain file |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each, and the own checks |
 | `make views` | the hand-off views of both levels in `build/handoff` |
