@@ -387,15 +387,38 @@ the last column.
        such a strap in column 2's field.
      - medium
      - Hard placement blockages over the stacked straps in the pin fields,
-       from legalization on (``flow/scripts/top_stack_keepout.tcl``,
-       commits 352302c to c71d333).
-     - Open, and the keep-out not shown to help: round 18b, with round
+       from legalization on (commits 352302c to c71d333), taken out again
+       in commit 45f720d, since round 19 gave no sign that they help. The
+       detailed route now goes on from the routed database in a stage of
+       its own (``flow/scripts/top_drt_more.tcl``, commits 45f720d and
+       b033350), since the router's count was still falling when it
+       stopped after eight iterations.
+     - Open. The continued route, 15 more iterations on round 17's routed
+       database (round 17m, ``runs/top_route_12.rst``), took the router's
+       count from 390 to 257 (330 to 201 in the spine), sign-off's routing
+       shorts from 170 to 35 and its LVS shorts from 44 to 4; the field at
+       x = 320 to 340 um kept 77 of its 82. The keep-out: round 18b, with round
        18's slew margin, left 1,812 router violations against round 18's
        1,863 (3% fewer). Round 19, without the margin, left 611 against
        round 17's 390, 256 in column 3's field and 193 in column 2's
        against 79 and 58 (``runs/top_route_11.rst``). Its sign-off found
        261 n-wells without a tap in the spine, where the blockages had kept
-       the filler cells out; the fill step now takes them off first
-       (``flow/scripts/top_stack_release.tcl``, commit 86670e2), and round
-       19f, the same routed database with the fill redone, passes the
-       wells item.
+       the filler cells out; the fill step took them off first from
+       commit 86670e2 until the keep-out was taken out, and round 19f, the
+       same routed database with the fill redone, passed the wells item.
+   * - S19
+     - The register port's held write data into the register file (from
+       ``reg_clk`` to ``clk``, timed in shift with both clocks in phase at
+       the tester's period) missed hold at FF after routing in rounds 15,
+       17, 17m and 19, by 14.3 to 17.9 ps on 49 to 74 endpoints, though the
+       flow had repaired it to its 10 ps margin and the threshold ECO
+       could slow its cells no further.
+     - low
+     - The flow's constraints give hold from ``reg_clk`` to ``clk`` 33 ps
+       of uncertainty in place of 8 ps, so that the flow's repair leaves
+       about 35 ps there (commit 45f720d); sign-off's modes and the timing
+       view keep 8 ps.
+     - Open: round 20 is built on it, with 3,691 hold buffers after the
+       clock tree (round 19: 2,718) and hold +0.9 ps at global route in
+       the flow's view; its routed hold was not yet read
+       (``runs/top_route_12.rst``).

@@ -9,7 +9,7 @@ copies of one L-shaped tile (`adt_tile`) under a top (`adt_top`) that holds
 the weight, centroid and spy-buffer SRAMs, the registers, memory BIST and an
 IEEE 1149.1 TAP.
 
-![Round 19 routed: the top's cells, the tiles and SRAMs, and in black the router's 611 violations](runs/img/top_route_11_r19_drc.png)
+![Round 17m routed (round 17 with the detailed route continued): the top's cells, the tiles and SRAMs, and in black the router's 257 violations](runs/img/top_route_12_r17m_drc.png)
 
 The design is **not signed off** as a whole. The tile (`adt_tile`) as
 first built, with its pins in groups, was signed off: `SIGNOFF PASS
@@ -21,30 +21,29 @@ adt_tile`, 26 checks, setup +33.6 ps and hold +6.9 ps (commit 5ecb854,
 `runs/top_route_08.rst`). The top (`adt_top`) has been taken from
 synthesis to GDS eight times (rounds 5, 12b, 13, 14, 15, 17, 18 and 19) and
 judged by `signoff run` in full, each `SIGNOFF FAIL adt_top` or `SIGNOFF
-OPEN adt_top` with the misses listed in `signoff/pending`. Round 17
-(`runs/top_route_09.rst`) is still the best routed database: `SIGNOFF OPEN
-adt_top`, 20 checks pass and every other is on the pending list; it
-misses setup in capture from `rst_n` to `ev_ready` (-30.4 ps), hold at FF
-by 4.6 ps in func and 17.0 ps in shift (from the register port's held
-write data to the register file), 119 pins over the slew limit on long
-broadcast wires, and its router left 390 violations in the spine's pin
-fields, where sign-off finds 44 LVS shorts and 18 DRC markers. Round 18
-(`runs/top_route_10.rst`) added a 20% slew margin, which crowded column 1's
-pin field (1,863 router violations), and its global route took the
-spine's clock net to the south edge and back (hold -81.2 ps at FF). Round
-19 (`runs/top_route_11.rst`, commit a8a4d87) is main's flow: no slew
-margin, a placement keep-out under the spine's stacked straps
-(`flow/scripts/top_stack_keepout.tcl`) and the global route's check of the
-clock trunk, which passed. Its capture path meets (+42.8 ps) and hold is
-back to a few picoseconds, but the router left 611 violations (the
-keep-out did not lower them against round 17), setup misses by 93.6 ps at
-SS on a wire buffer placed 43 um off the spine, the tree's clock slew
-misses at TT (67.8 ps against 60 ps) and IR drop reads 2.59% on VDD
-(estimate). Its sign-off also found 261 n-wells without a tap, where the
-keep-out's blockages had kept the filler cells out; the fill step now
-takes them off first (commit 86670e2), and round 19f, the same routed
-database with the fill redone, passes the wells item and reads `SIGNOFF FAIL adt_top` (18 passed; ir
-and clocks fail, both now on the pending list).
+OPEN adt_top` with the misses listed in `signoff/pending`. The best
+routed database is now round 17m (`runs/top_route_12.rst`): round 17's
+(`runs/top_route_09.rst`) with the detailed route continued for 15 more
+iterations from its routed database (`make top-route-more`, commit
+b033350), which took the router's violations from 390 to 257, sign-off's
+routing shorts from 170 to 35 and its LVS shorts from 44 to 4. Its
+sign-off read `SIGNOFF FAIL adt_top` (16 checks passed): drc and clocks
+failed only on pending rows of round 19's misses that no longer match,
+now taken off, and power, ir and levels stopped on a tile report that the
+work folder's copy lacked; run again alone, power and levels pass and IR
+drop reads 1.86% and 1.99% (estimates), failing only on its stale pending
+row. The DRC check found no marker in the judged rules. It still misses setup in capture from
+`rst_n` to `ev_ready` (-40.0 ps), hold at FF by 4.9 ps in func and 16.8
+ps in shift (from the register port's held write data to the register
+file), and has 119 pins over the slew limit on long broadcast wires.
+Round 19 (`runs/top_route_11.rst`) tried a placement keep-out under the
+spine's stacked straps: its router left 611 violations, and it is taken
+out again (commit 45f720d). Round 20, main's flow (round 17's up to the
+route, the flow-only bound on `rst_n` to `ev_ready`, 25 ps more hold
+margin from `reg_clk` to `clk` in the flow, and the continued route),
+passed its global route with the clock trunk on course and every path
+but the flow-only bound met; its detailed route was still running when
+this was written (`runs/top_route_12.rst`).
 The tile's `levels` check passes on the signed-off tile. An ECO that buffers and
 routes (`TOP_ECO=buffer`) has not yet run to its end. The RTL was frozen at commit
 5d98df5 and has changed since only as the specification's RTL freeze
@@ -65,17 +64,17 @@ section lists, each change with its reason (commits cf66208, 463ee59,
 | tile DRC, LVS | no class beyond a stock block's, clean | pass, pass | `runs/tile_route_01.rst` |
 | tile cells | about 24,000 (limit 72,000) | 25,297 synthesized | `runs/tile_place_01.rst` |
 | tile utilization at floorplan | 58% of the L | 58.0% | `runs/tile_place_01.rst` |
-| SLVT share | at most 35% a level | tile 13.9% (routed); top 22.1% of its own cells, 14.9% with the tiles (round 5, routed); round 14 routed: tile 14.0%, top 17.4%, 14.4% with the tiles; round 15 routed, after the threshold ECO: tile 13.9%, top 18.7%, 14.5% with the tiles; round 17 the same (6,210 SLVT of the top's 33,126 cells); round 18: top 19.0% (6,381 of 33,635), 14.6% with the tiles; round 19: top 17.9% (6,404 of 35,763), 14.5% with the tiles | `scripts/check_slvt.py`, `runs/top_route_02.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst` |
-| whole design | about 205,000 instances | 263,253 standard cells (30,277 of the top's own, 29,122 a tile, fill and taps left out) and 3 SRAMs, round 5 routed; 264,258 (32,074 and 29,023), round 14 routed; 265,709 (33,269 and 29,055), round 15 routed; 265,774 (33,126 and 29,081), round 17 routed; 266,283 (33,635 and 29,081), round 18 routed; 268,411 (35,763 and 29,081), round 19 routed | `scripts/check_slvt.py`, `runs/top_route_02.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst` |
+| SLVT share | at most 35% a level | tile 13.9% (routed); top 22.1% of its own cells, 14.9% with the tiles (round 5, routed); round 14 routed: tile 14.0%, top 17.4%, 14.4% with the tiles; round 15 routed, after the threshold ECO: tile 13.9%, top 18.7%, 14.5% with the tiles; round 17 the same (6,210 SLVT of the top's 33,126 cells); round 18: top 19.0% (6,381 of 33,635), 14.6% with the tiles; round 19: top 17.9% (6,404 of 35,763), 14.5% with the tiles; round 17m as round 17 (18.7%, 14.5%) | `scripts/check_slvt.py`, `runs/top_route_02.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
+| whole design | about 205,000 instances | 263,253 standard cells (30,277 of the top's own, 29,122 a tile, fill and taps left out) and 3 SRAMs, round 5 routed; 264,258 (32,074 and 29,023), round 14 routed; 265,709 (33,269 and 29,055), round 15 routed; 265,774 (33,126 and 29,081), round 17 routed; 266,283 (33,635 and 29,081), round 18 routed; 268,411 (35,763 and 29,081), round 19 routed; 265,774, round 17m (as round 17) | `scripts/check_slvt.py`, `runs/top_route_02.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
 | tile scan chains | 8, within one flop | 498 and 499, shift simulation passes on the routed netlist | `scripts/scan_shift.py` |
 | top cells of its own | 23,000 planned (limit 39,000) | 22,886 synthesized | `runs/top_route_01.rst` |
-| top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches, round 5; 1,191 to 1,193 (0.17%), rounds 13, 15, 17, 18 and 19; shift simulation passes on those rounds' routed netlists | `runs/top_route_02.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst` |
+| top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches, round 5; 1,191 to 1,193 (0.17%), rounds 13, 15, 17, 17m, 18 and 19; shift simulation passes on those rounds' routed netlists | `runs/top_route_02.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
-| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps; round 14 routed (no ECO): setup -164.3 ps (SS), hold -9.2 ps (func, FF), -61.8 ps (shift, SS), and flat -38.3 ps (func, FF); round 15 at global route: +29.5 ps, +6.2 ps; round 15 routed, after the threshold ECO: every core path met at SS, setup -86.7 ps from a scan input and -55.7 ps into a scan output, hold -6.3 ps (func, FF, a scan input) and -14.3 ps (shift, FF); round 17 routed, after the threshold ECO: setup met at SS in func, shift and bist, -30.4 ps in capture (`rst_n` to `ev_ready`), hold -4.6 ps (func, capture, bist, FF, into a lockup latch; 3 endpoints, `scan_in[31]` among them) and -17.0 ps (shift, FF); flat -18.7 ps (func, FF, into a lockup latch); round 18 routed, after the threshold ECO: `rst_n` to `ev_ready` met (+103.1 ps), setup -84.0 ps (func, capture, bist, SS, into `scan_out[6]`), hold -81.2 ps (FF, 601 endpoints in func, 650 in shift), from a clock detour at global route; round 19 routed, after the threshold ECO: `rst_n` to `ev_ready` +42.8 ps, setup -93.6 ps (func, capture, bist, SS, 116 endpoints), hold -7.5 ps (func, FF, 24 endpoints) and -17.9 ps (shift, FF, 74); flat -24.1 ps (func, FF, into a lockup latch) | `runs/top_route_02.rst`, `runs/top_route_04.rst` to `runs/top_route_11.rst` |
-| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off; round 15: 2 and 2 overflow (no track there), 373 router violations, 147 shorts at sign-off's routing check, 12 DRC markers in 2 rules and 52 LVS shorts; round 17: 7 and 6 overflow, 390 router violations, 170 shorts at sign-off's routing check, 18 DRC markers in 5 rules and 44 LVS shorts; round 18 (20% slew margin): 31 and 34 overflow, 1,863 router violations, 698 shorts, 104 DRC markers in 13 rules and 131 LVS shorts; round 19 (keep-out, no margin): 15 overflow after the repair, 611 router violations, 287 shorts at sign-off's routing check, 29 DRC markers in 5 rules, 69 LVS shorts | `runs/top_route_02.rst` to `runs/top_route_11.rst` |
-| top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS); round 14 routed: 1.32% (VDD), 1.39% (VSS); round 15 routed, six straps without stacks in the spine: 1.83% (VDD), 1.99% (VSS); round 17 routed: 1.86% (VDD) and 1.99% (VSS); round 18 routed: 1.78% (VDD) and 1.52% (VSS); round 19 routed: 2.59% (VDD) and 2.05% (VSS), round 19f (fill redone) 2.45% and 2.05%; estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst` |
-| top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527; round 13 routed: 211, 436, 410, 405 against 583 (M4 and M6 no longer held back); round 15 routed: 255, 435, 419, 406 against 583; round 17 routed: 252, 441, 419, 411 against 583; round 18 routed: 260, 442, 419, 408; round 19 routed: 244, 444, 419, 411 | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (first tile), SIGNOFF FAIL on electrical (round 15's tile, 25 checks pass), SIGNOFF PASS (round 17's tile, 26 checks); top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them; round 14: 19, clocks among them; round 15: 18, clocks failing only on a pending row to remove; round 17: SIGNOFF OPEN, 20 passed, every miss on the pending list; round 18: SIGNOFF FAIL, 19 passed, clocks failing on port skew; round 19: SIGNOFF FAIL, 18 passed, lvs, clocks and ir failing; round 19f, its fill redone: SIGNOFF FAIL, 18 passed, ir and clocks failing) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst` |
+| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps; round 14 routed (no ECO): setup -164.3 ps (SS), hold -9.2 ps (func, FF), -61.8 ps (shift, SS), and flat -38.3 ps (func, FF); round 15 at global route: +29.5 ps, +6.2 ps; round 15 routed, after the threshold ECO: every core path met at SS, setup -86.7 ps from a scan input and -55.7 ps into a scan output, hold -6.3 ps (func, FF, a scan input) and -14.3 ps (shift, FF); round 17 routed, after the threshold ECO: setup met at SS in func, shift and bist, -30.4 ps in capture (`rst_n` to `ev_ready`), hold -4.6 ps (func, capture, bist, FF, into a lockup latch; 3 endpoints, `scan_in[31]` among them) and -17.0 ps (shift, FF); flat -18.7 ps (func, FF, into a lockup latch); round 18 routed, after the threshold ECO: `rst_n` to `ev_ready` met (+103.1 ps), setup -84.0 ps (func, capture, bist, SS, into `scan_out[6]`), hold -81.2 ps (FF, 601 endpoints in func, 650 in shift), from a clock detour at global route; round 19 routed, after the threshold ECO: `rst_n` to `ev_ready` +42.8 ps, setup -93.6 ps (func, capture, bist, SS, 116 endpoints), hold -7.5 ps (func, FF, 24 endpoints) and -17.9 ps (shift, FF, 74); flat -24.1 ps (func, FF, into a lockup latch); round 17m (round 17 with the route continued): setup -40.0 ps in capture (`rst_n` to `ev_ready`), hold -4.9 ps (func, FF, 4 endpoints) and -16.8 ps (shift, FF, 51), otherwise met | `runs/top_route_02.rst`, `runs/top_route_04.rst` to `runs/top_route_11.rst`, `runs/top_route_12.rst` |
+| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off; round 15: 2 and 2 overflow (no track there), 373 router violations, 147 shorts at sign-off's routing check, 12 DRC markers in 2 rules and 52 LVS shorts; round 17: 7 and 6 overflow, 390 router violations, 170 shorts at sign-off's routing check, 18 DRC markers in 5 rules and 44 LVS shorts; round 18 (20% slew margin): 31 and 34 overflow, 1,863 router violations, 698 shorts, 104 DRC markers in 13 rules and 131 LVS shorts; round 19 (keep-out, no margin): 15 overflow after the repair, 611 router violations, 287 shorts at sign-off's routing check, 29 DRC markers in 5 rules, 69 LVS shorts; round 17m (round 17's route continued 15 iterations): 257 router violations, 35 shorts at sign-off's routing check, no DRC marker in the judged rules, 4 LVS shorts | `runs/top_route_02.rst` to `runs/top_route_11.rst`, `runs/top_route_12.rst` |
+| top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS); round 14 routed: 1.32% (VDD), 1.39% (VSS); round 15 routed, six straps without stacks in the spine: 1.83% (VDD), 1.99% (VSS); round 17 routed: 1.86% (VDD) and 1.99% (VSS); round 18 routed: 1.78% (VDD) and 1.52% (VSS); round 19 routed: 2.59% (VDD) and 2.05% (VSS), round 19f (fill redone) 2.45% and 2.05%; round 17m 1.86% and 1.99%; estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
+| top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527; round 13 routed: 211, 436, 410, 405 against 583 (M4 and M6 no longer held back); round 15 routed: 255, 435, 419, 406 against 583; round 17 routed: 252, 441, 419, 411 against 583; round 18 routed: 260, 442, 419, 408; round 19 routed: 244, 444, 419, 411; round 17m routed: 252, 440, 419, 411 | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (first tile), SIGNOFF FAIL on electrical (round 15's tile, 25 checks pass), SIGNOFF PASS (round 17's tile, 26 checks); top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them; round 14: 19, clocks among them; round 15: 18, clocks failing only on a pending row to remove; round 17: SIGNOFF OPEN, 20 passed, every miss on the pending list; round 18: SIGNOFF FAIL, 19 passed, clocks failing on port skew; round 19: SIGNOFF FAIL, 18 passed, lvs, clocks and ir failing; round 19f, its fill redone: SIGNOFF FAIL, 18 passed, ir and clocks failing; round 17m, round 17 with the route continued: SIGNOFF FAIL, 16 passed, drc and clocks failing only on pending rows no longer met, power, ir and levels stopped on a missing tile report and passed or failed only on a stale row when run again) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
 views and abstract models, so the top's timing is an estimate.
@@ -85,43 +84,34 @@ views and abstract models, so the top's timing is an estimate.
 Every miss of the top's sign-off run is a row of `signoff/pending`, with
 its figure. In short:
 
-- Round 19 (`runs/top_route_11.rst`) on main's flow. What to change
-  next, from its reports: the keep-out under the stacked straps did not
-  lower the router's violations (611 against round 17's 390, most in the
-  fields of columns 2 and 3), so it is a candidate to take out again; a
-  repair buffer placed 43 um off the spine sets the setup miss; the tree's
-  delay buffer `delaybuf_10_clk` drives 17 flops over 65 um of the spine
-  (clock slew at TT); VDD drop rose with power (58.71 mW against 55.91).
-  None of these was tried in this round.
-- Routing. Round 17's router left 390 violations (round 15: 373), 356 in
-  the spine's band at y = 68 to 82 um, most in the pin fields of columns 1
-  and 2 (M2 to M4 shorts and end-of-line rules), 108 of them naming a
-  supply net; sign-off finds 44 LVS shorts there (round 15: 52). Most lie
-  within 1 um of an M7 strap's via stacks (design review S18). Round 18,
-  with more buffers there, left 1,863, with 131 LVS shorts. Round 19, with
-  a placement keep-out under those stacks, left 611 (575 in the spine's
-  band), with 69 LVS shorts and 29 DRC markers.
-- Timing at the top. Round 17 after the ECO: setup in capture from
-  `rst_n` to `ev_ready` (-30.4 ps), hold at FF on 3 endpoints (-4.6 and
-  -4.4 ps into two lockup latches, -3.5 ps from `scan_in[31]`), and in
-  shift from the register port's held write data into the register file
-  (-17.0 ps, 50 endpoints); 119 pins over the slew limit on long
-  broadcast wires (0.637 ns at most). Round 18 meets the capture path
-  (+103.1 ps, from the flow's tighter bound) but misses hold at FF by
-  81.2 ps on 601 endpoints, clock port skew by 17.8 ps and setup into
-  `scan_out[6]` by 84.0 ps, all from the late west half of the spine's
-  clock tree (design review S17); 83 pins over the slew limit. Round 19
-  meets the capture path (+42.8 ps) but misses setup at SS by 93.6 ps (116
-  endpoints, from `u_sequencer/active` through a far-placed wire buffer
-  into the bias bank's clock gates), hold at FF by 7.5 ps in func and 17.9
-  ps in shift, clock slew at TT (67.8 ps against 60 ps on 14 pins) and
-  port skew (84.5 ps, 2 registers); 138 pins over the slew limit.
-  `ev_ready`'s path from the core reset's synchronizer is false in the
-  func and bist modes and in the flow, as `tests/formal/` proves.
-- IR drop. Round 17 reads 1.86% (VDD) and 1.99% (VSS) against 2%, round
-  18 1.78% and 1.52%, round 19 2.59% and 2.05%, round 19f 2.45% and 2.05% (estimates);
-  round 19 fails, at a wire buffer at the spine's east end on VDD and at
-  pocket 1's clock leaf buffer on VSS.
+- Round 17m (`runs/top_route_12.rst`), the best routed top: its misses
+  are setup in capture from `rst_n` to `ev_ready` (-40.0 ps), hold at FF
+  on 4 endpoints in func (-4.9 ps, into a lockup latch) and on 51 in shift
+  (-16.8 ps, the register port's held write data into the register file,
+  design review S19), 119 pins over the slew limit on long broadcast
+  wires (0.638 ns at most), and the router's 257 violations, where
+  sign-off finds 35 routing shorts and 4 LVS shorts, VDD and VSS among
+  them. Round 20 carries the flow-side answers to the capture path and
+  the shift hold; the slew misses have none yet (a 20% slew margin
+  crowded the pin fields in round 18, design review S17).
+- Routing. The router's violations lie in the spine's pin fields, most
+  within 1 um of an M7 strap's via stacks (design review S18). Eight
+  iterations left 390 in round 17 (round 15: 373; round 18, with more
+  buffers there, 1,863; round 19, with a placement keep-out under the
+  stacks, 611). Fifteen more iterations from the routed database (round
+  17m) left 257, the count still falling by 10 to 40 an iteration; the
+  field at x = 320 to 340 um kept 77 of its 82.
+- Timing of earlier rounds. Round 18 missed hold at FF by 81.2 ps on 601
+  endpoints from a detour of the spine's clock net at global route, which
+  the global route now stops on (design review S17). Round 19 missed setup
+  at SS by 93.6 ps through a wire buffer placed 43 um off the spine, and
+  clock slew at TT and port skew in column 3's end of the spine, likely
+  from the keep-out and the tree step's wider legalizer reach, both taken
+  out again. `ev_ready`'s path from the core reset's synchronizer is false
+  in the func and bist modes and in the flow, as `tests/formal/` proves.
+- IR drop (estimates). Round 17 and 17m read 1.86% (VDD) and 1.99% (VSS)
+  against 2%, with 55.91 mW; round 18 1.78% and 1.52%; round 19 failed at
+  2.59% and 2.05% with 58.71 mW (2.45% on VDD once its fill was redone).
 - The ECO that routes. The threshold ECO moves no wire. The buffer ECO
   (`TOP_ECO=buffer`, `runs/top_route_09.rst`) extracts in a session of its
   own and routes only the nets that it changed and their neighbours'. On
@@ -134,7 +124,9 @@ its figure. In short:
   second try counted 16,492 violations after its first pass and was
   stopped in its second pass, unfinished, when the session that ran it
   ended. It has not yet run to its end on any database.
-- Flat timing. Round 19: setup -93.6 ps at SS as sign-off, hold -24.1 ps
+- Flat timing. Round 17m: setup -40.0 ps at SS in capture as sign-off,
+  hold -19.9 ps at FF from `u_tile_1`'s last scan flop into
+  `scan_lockup_8_1`, -21.9 ps at FF in shift from `scan_en`. Round 19: setup -93.6 ps at SS as sign-off, hold -24.1 ps
   at FF from `u_tile_0`'s last scan flop into `scan_lockup_0_1`, -33.0 ps
   at FF in shift from `scan_en`. Round 18 fails as sign-off does (hold -81.2 ps at FF, -88.2
   ps in shift from `scan_en`, setup -34.7 ps into `scan_out[12]`), from the
@@ -146,8 +138,8 @@ its figure. In short:
   macro overlap; `scripts/check_l_overlap.py` stands in) and cannot take the
   tiles' scan inputs under `[[inserted]]` (equiv and rtl; the scan shift
   simulation stands in). These rows start with 'tool:'; each was tried again
-  with signoff 1.6d in the full runs of rounds 14, 15, 17, 18 and 19 and
-  failed the same way.
+  with signoff 1.6d in the full runs of rounds 14, 15, 17, 17m, 18 and 19
+  and failed the same way.
 - One mutant survived at the top in the runs on the RTL of cf66208
   (`adt_batch_table.sv`, `collect_valid[3]` inverted); later draws caught
   all 30. For the RTL of 0767181 the fault cannot reach an output: the
@@ -168,9 +160,9 @@ period, a wrong SPEF, a 5% limit, a cell moved into an L, round 18's detoured cl
 
 | check | script | state |
 |---|---|---|
-| scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass, 498 and 499, spread 0.20%; top: pass on round 18's routed netlist, 1,191 to 1,193, spread 0.17% (rounds 13, 15 and 17 the same; round 5: 1,185 to 1,187) |
-| no control output unknown after reset | `scripts/four_state.py` (Icarus) | tile: pass; top: pass on round 18's routed netlist with round 17's tile (rounds 5, 15 and 17 too) |
-| flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | fail on round 18 after the ECO: setup -34.7 ps (SS, func) from `u_tile_5`'s scan path to `scan_out[12]`, hold -81.2 ps (FF) into column 1's centroid registers and -88.2 ps (FF, shift) from `scan_en`, all behind the clock detour; round 17: setup -30.4 ps (SS, capture) from `rst_n` to `ev_ready`, hold -18.7 ps (FF) into a lockup latch after a tile's chain, -20.1 ps (FF, shift) from `scan_en`; round 15: setup -55.9 ps (SS) from a scan input, hold -20.0 ps (SS) and -23.0 ps (FF) from scan inputs, -20.4 ps (FF, shift) from `scan_en`; round 14: setup -164.3 ps, hold -38.3 ps into a lockup latch; round 5: setup -937.3 ps, hold -294.7 ps |
+| scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass, 498 and 499, spread 0.20%; top: pass on round 17m's routed netlist, 1,191 to 1,193, spread 0.17% (rounds 13, 15, 17, 18 and 19 the same; round 5: 1,185 to 1,187) |
+| no control output unknown after reset | `scripts/four_state.py` (Icarus) | tile: pass; top: pass on round 17m's routed netlist with round 17's tile (rounds 5, 15, 17, 18 and 19 too) |
+| flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | fail on round 17m: setup -40.0 ps (SS, capture) from `rst_n` to `ev_ready`, hold -19.9 ps (FF) into `scan_lockup_8_1` after a tile's chain, -21.9 ps (FF, shift) from `scan_en`; round 19: setup -93.6 ps (SS), hold -24.1 ps (FF) into `scan_lockup_0_1`, -33.0 ps (FF, shift); round 18 after the ECO: setup -34.7 ps (SS, func) from `u_tile_5`'s scan path to `scan_out[12]`, hold -81.2 ps (FF) into column 1's centroid registers and -88.2 ps (FF, shift) from `scan_en`, all behind the clock detour; round 17: setup -30.4 ps (SS, capture) from `rst_n` to `ev_ready`, hold -18.7 ps (FF) into a lockup latch after a tile's chain, -20.1 ps (FF, shift) from `scan_en`; round 15: setup -55.9 ps (SS) from a scan input, hold -20.0 ps (SS) and -23.0 ps (FF) from scan inputs, -20.4 ps (FF, shift) from `scan_en`; round 14: setup -164.3 ps, hold -38.3 ps into a lockup latch; round 5: setup -937.3 ps, hold -294.7 ps |
 | `ev_ready` low in the cycle after any edge that finds the core reset asserted (the reason for its false path) | `tests/formal/ev_ready_reset.sby` (SymbiYosys, k-induction) | pass (CI); fails on a ready register that ignores the reset |
 | bump feed points equal their generator's output | `scripts/bump_sources.py --check` | pass (CI) |
 | SLVT share a level | `scripts/check_slvt.py` | pass: tile 13.9%, top 19.0% of its own cells, 14.6% with the tiles (round 18, routed, after the threshold ECO; rounds 15 and 17: 18.7% and 14.5%) |
