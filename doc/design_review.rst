@@ -396,8 +396,9 @@ the last column.
      - Open. The continued route, 15 more iterations on round 17's routed
        database (round 17m, ``runs/top_route_12.rst``), took the router's
        count from 390 to 257 (330 to 201 in the spine), sign-off's routing
-       shorts from 170 to 35 and its LVS shorts from 44 to 4; the field at
-       x = 320 to 340 um kept 77 of its 82. The keep-out: round 18b, with round
+       shorts from 170 to 35 and its LVS shorts from 44 to 4, and sign-off's
+       DRC check passes on it; the field at x = 320 to 340 um kept 77 of
+       its 82. The keep-out: round 18b, with round
        18's slew margin, left 1,812 router violations against round 18's
        1,863 (3% fewer). Round 19, without the margin, left 611 against
        round 17's 390, 256 in column 3's field and 193 in column 2's

@@ -337,20 +337,20 @@ Each run's record is beside this file.
    * - top_route_12 (round 17m, route continued)
      - round 17's database, route continued with b033350's script; sign-off in a checkout of 45f720d
      - adt_top
-     - 15 more detailed-route iterations, fill, threshold ECO, GDS and full sign-off (power, ir and levels run again alone)
+     - 15 more detailed-route iterations, fill, threshold ECO, GDS and full sign-off, twice
      - -40.0 (sign-off, capture, ``rst_n`` to ``ev_ready``); met in func, shift and bist
      - -40.0 (sign-off, 1 endpoint)
      - -4.9 (FF, func, 4 endpoints), -16.8 (FF, shift, 51), sign-off
      - as round 17 (6)
-     - 257 router violations (round 17: 390); sign-off: SIGNOFF FAIL, 16 passed; drc and clocks failing only on pending rows no longer met, power, ir and levels stopped on a missing tile report and, run alone, passed (power 55.91 mW, levels) or failed only on a stale row (ir 1.86% VDD, 1.99% VSS, estimates); no DRC marker in the judged rules, 35 routing shorts, 4 LVS shorts (see record)
+     - 257 router violations (round 17: 390); sign-off: SIGNOFF FAIL, 16 passed (stale pending rows, a tile report missing from the work folder); run again in full with those rows off: SIGNOFF OPEN, 21 passed, every miss pending; power 55.91 mW, IR 1.86% VDD, 1.99% VSS (estimates); no DRC marker in the judged rules, 35 routing shorts, 4 LVS shorts (see record)
      - 5,179.6 (sign-off)
    * - top_route_12 (round 20)
      - 45f720d, b033350
      - adt_top
-     - global route; detailed route started
+     - global route, detailed route (eight iterations)
      - -73.9 (global route, the flow's estimate, ``rst_n`` to ``ev_ready`` under the flow-only bound; +26.1 against the modes' bound)
      - not read
      - +0.9 (global route, the flow's estimate)
      - 6 after the repair
-     - clock trunk check passes (14.9 um); detailed route running at the record (see record)
+     - clock trunk check passes (14.9 um); 909 router violations after eight iterations (round 17: 390); continued route running at the record (see record)
      - not read

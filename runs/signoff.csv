@@ -24,6 +24,7 @@ adt_top,exceptions,62
 adt_top,hold_slack_ns,-0.016812
 adt_top,max_delays_ns,58.941
 adt_top,period_ns,0.941
+adt_top,power_mw,55.9112
 adt_top,setup_slack_ns,-0.039963
 adt_top,synth_cells,23265
 adt_top,timed_endpoints,61915

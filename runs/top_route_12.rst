@@ -140,17 +140,32 @@ with its own ``--out``:
     PASS  levels      1 of 1 items passed
 
 (IR drop as round 17's, 1.86% and 1.99%, and an estimate: the SRAMs'
-power is what their views state.) ``runs/signoff.csv`` holds the full
-run's figures, which leave out power since that check stopped there.
+power is what their views state.)
+
+With the four stale rows off the pending list (commit 4cb33e6) and the
+tile's report in place, ``signoff run signoff/adt_top.toml -j 6
+--record`` ran again in full in the same checkout, now at 4cb33e6, 62
+minutes, beside round 20's route::
+
+    PASS  lock, size, structure, design, grid,
+          crossings, parasitics, corners, bench, coverage, gatesim,
+          power (55.91 mW), constrained, clocks, exceptions, sdc, ir,
+          mutants, drc, levels, goals
+    OPEN  placement, macros, equiv, rtl   the tool rows
+    OPEN  routing, lvs, slack, electrical  as the first run above
+    SIGNOFF OPEN adt_top (not signed off): 21 passed; open: equiv, rtl,
+    placement, macros, routing, lvs, slack, electrical
+
+(the drc, clocks and ir checks pass in full; ``runs/signoff.csv`` holds
+this run's figures.) Every miss is on the pending list, and 21 checks
+pass against round 17's 20.
 
 So the continued route took away every DRC marker in the judged rules
 (round 17: 18 in 5 rules), 40 of the 44 LVS shorts and 135 of the 170
 routing shorts. The drc, clocks and ir checks fail only on pending rows that no longer
 match a miss (``adt_top:drc:*``, ``adt_top:clocks:port_skew/*``,
 ``adt_top:clocks:slew/*`` and ``adt_top:ir:*``, from round 19), and those
-four rows are taken off the pending list with this record. With them off
-and the three checks that stopped run in full, every miss of round 17m
-lies under a pending row; that was not run again as one sign-off run. Timing is round 17's: the route moved few wires
+four rows were taken off the pending list (commit 4cb33e6). Timing is round 17's: the route moved few wires
 on timed paths (wire 488,134 um against 487,991), setup in capture from
 ``rst_n`` to ``ev_ready`` reads -40.0 ps (round 17: -30.4 ps), hold
 -4.9 ps (-4.6) and -16.8 ps in shift (-17.0), and the same 119 pins
@@ -231,7 +246,32 @@ south edge through the core reset's gate and four wire buffers (133 and
 repair did not shorten it further. Every other path met the flow's
 margins, so the detailed route went on.
 
-ROUND20_ROUTE
+Round 20: the detailed route, as far as it ran
+----------------------------------------------
+
+The detailed route started at 19:02, once round 17m's continued route had
+freed its memory, at 12 threads and a lower priority, beside round 17m's
+sign-off. Violations after each iteration, against rounds 17 and 19::
+
+    round 20   21800 7410 6187 2515 1817 1454 1288 1079  909
+    round 17   20801 6359 5942 1871  986  759  568  510  390
+    round 19   21565 6908 6193 1980 1251  953  727  710  611
+
+After the fifth iteration (the router's report ``5_route_drc.rpt-5.rpt``)
+1,376 of round 20's 1,454 lie in the spine, 562 of them at x = 240 to 260
+um against round 17's 123 there; nets of ``u_control`` (the register
+file's window write data and address, the weight port's nets) name 125
+of the violations at x = 240 to 260 um, against 9 in round 17. The
+cell count in the spine there is about round 17's (312 cells at x = 240
+to 260 um and y = 66 to 84 um at global route, against 299). Why those
+nets cross the spine there, and whether the reg_clk to clk hold margin
+is the cause, was not traced.
+
+The eight iterations ended at 909 violations at 21:40 (2 h 38 min,
+beside other runs; round 19's took 2 h 06 min). The continued route
+(``make top-route-more``, 16 iterations) started then and was still
+running when this record was written; it is not judged here, and round
+20 has no sign-off yet.
 
 What comes next
 ---------------

@@ -27,12 +27,10 @@ routed database is now round 17m (`runs/top_route_12.rst`): round 17's
 iterations from its routed database (`make top-route-more`, commit
 b033350), which took the router's violations from 390 to 257, sign-off's
 routing shorts from 170 to 35 and its LVS shorts from 44 to 4. Its
-sign-off read `SIGNOFF FAIL adt_top` (16 checks passed): drc and clocks
-failed only on pending rows of round 19's misses that no longer match,
-now taken off, and power, ir and levels stopped on a tile report that the
-work folder's copy lacked; run again alone, power and levels pass and IR
-drop reads 1.86% and 1.99% (estimates), failing only on its stale pending
-row. The DRC check found no marker in the judged rules. It still misses setup in capture from
+sign-off, run again in full once four pending rows of round 19's misses
+that it no longer had were taken off, reads `SIGNOFF OPEN adt_top`: 21
+checks pass, drc, clocks and ir (1.86% and 1.99%, estimates) among them,
+and every miss is on the pending list. It still misses setup in capture from
 `rst_n` to `ev_ready` (-40.0 ps), hold at FF by 4.9 ps in func and 16.8
 ps in shift (from the register port's held write data to the register
 file), and has 119 pins over the slew limit on long broadcast wires.
@@ -42,8 +40,10 @@ out again (commit 45f720d). Round 20, main's flow (round 17's up to the
 route, the flow-only bound on `rst_n` to `ev_ready`, 25 ps more hold
 margin from `reg_clk` to `clk` in the flow, and the continued route),
 passed its global route with the clock trunk on course and every path
-but the flow-only bound met; its detailed route was still running when
-this was written (`runs/top_route_12.rst`).
+but the flow-only bound met; its first eight detailed-route iterations
+left 909 violations (round 17: 390), 562 of them (after five) at x = 240
+to 260 um in the spine, where nets of `u_control` cross, and its continued
+route was running when this was written (`runs/top_route_12.rst`).
 The tile's `levels` check passes on the signed-off tile. An ECO that buffers and
 routes (`TOP_ECO=buffer`) has not yet run to its end. The RTL was frozen at commit
 5d98df5 and has changed since only as the specification's RTL freeze
@@ -74,7 +74,7 @@ section lists, each change with its reason (commits cf66208, 463ee59,
 | top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off; round 15: 2 and 2 overflow (no track there), 373 router violations, 147 shorts at sign-off's routing check, 12 DRC markers in 2 rules and 52 LVS shorts; round 17: 7 and 6 overflow, 390 router violations, 170 shorts at sign-off's routing check, 18 DRC markers in 5 rules and 44 LVS shorts; round 18 (20% slew margin): 31 and 34 overflow, 1,863 router violations, 698 shorts, 104 DRC markers in 13 rules and 131 LVS shorts; round 19 (keep-out, no margin): 15 overflow after the repair, 611 router violations, 287 shorts at sign-off's routing check, 29 DRC markers in 5 rules, 69 LVS shorts; round 17m (round 17's route continued 15 iterations): 257 router violations, 35 shorts at sign-off's routing check, no DRC marker in the judged rules, 4 LVS shorts | `runs/top_route_02.rst` to `runs/top_route_11.rst`, `runs/top_route_12.rst` |
 | top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS); round 14 routed: 1.32% (VDD), 1.39% (VSS); round 15 routed, six straps without stacks in the spine: 1.83% (VDD), 1.99% (VSS); round 17 routed: 1.86% (VDD) and 1.99% (VSS); round 18 routed: 1.78% (VDD) and 1.52% (VSS); round 19 routed: 2.59% (VDD) and 2.05% (VSS), round 19f (fill redone) 2.45% and 2.05%; round 17m 1.86% and 1.99%; estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
 | top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527; round 13 routed: 211, 436, 410, 405 against 583 (M4 and M6 no longer held back); round 15 routed: 255, 435, 419, 406 against 583; round 17 routed: 252, 441, 419, 411 against 583; round 18 routed: 260, 442, 419, 408; round 19 routed: 244, 444, 419, 411; round 17m routed: 252, 440, 419, 411 | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (first tile), SIGNOFF FAIL on electrical (round 15's tile, 25 checks pass), SIGNOFF PASS (round 17's tile, 26 checks); top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them; round 14: 19, clocks among them; round 15: 18, clocks failing only on a pending row to remove; round 17: SIGNOFF OPEN, 20 passed, every miss on the pending list; round 18: SIGNOFF FAIL, 19 passed, clocks failing on port skew; round 19: SIGNOFF FAIL, 18 passed, lvs, clocks and ir failing; round 19f, its fill redone: SIGNOFF FAIL, 18 passed, ir and clocks failing; round 17m, round 17 with the route continued: SIGNOFF FAIL, 16 passed, drc and clocks failing only on pending rows no longer met, power, ir and levels stopped on a missing tile report and passed or failed only on a stale row when run again) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (first tile), SIGNOFF FAIL on electrical (round 15's tile, 25 checks pass), SIGNOFF PASS (round 17's tile, 26 checks); top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them; round 14: 19, clocks among them; round 15: 18, clocks failing only on a pending row to remove; round 17: SIGNOFF OPEN, 20 passed, every miss on the pending list; round 18: SIGNOFF FAIL, 19 passed, clocks failing on port skew; round 19: SIGNOFF FAIL, 18 passed, lvs, clocks and ir failing; round 19f, its fill redone: SIGNOFF FAIL, 18 passed, ir and clocks failing; round 17m, round 17 with the route continued: SIGNOFF FAIL, 16 passed, drc, clocks and ir failing only on pending rows no longer met and power, ir and levels stopped on a tile report missing from the work folder; with those rows off, SIGNOFF OPEN, 21 passed, every miss on the pending list) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
 views and abstract models, so the top's timing is an estimate.
