@@ -41,8 +41,9 @@ most, the stage 2 h 12 min in all. Violations after each iteration::
 
     589 547 546 455 407 389 382 371 369 355 315 303 306 281 257
 
-The first three (the router's incremental mode) found 589 on the
-database where round 17's own route had counted 390; from the fourth on
+The first three (the router's incremental mode), with ``net1688``
+routed anew, counted 589 where round 17's own route had ended at 390;
+from the fourth on
 the count fell by 10 to 40 an iteration and was still falling at the end.
 By the router's report (``scripts/route_drc_summary.py``):
 
@@ -165,8 +166,8 @@ So the continued route took away every DRC marker in the judged rules
 routing shorts. The drc, clocks and ir checks fail only on pending rows that no longer
 match a miss (``adt_top:drc:*``, ``adt_top:clocks:port_skew/*``,
 ``adt_top:clocks:slew/*`` and ``adt_top:ir:*``, from round 19), and those
-four rows were taken off the pending list (commit 4cb33e6). Timing is round 17's: the route moved few wires
-on timed paths (wire 488,134 um against 487,991), setup in capture from
+four rows were taken off the pending list (commit 4cb33e6). Timing is about round 17's (wire 488,134 um
+against 487,991; which timed paths the route changed was not read): setup in capture from
 ``rst_n`` to ``ev_ready`` reads -40.0 ps (round 17: -30.4 ps), hold
 -4.9 ps (-4.6) and -16.8 ps in shift (-17.0), and the same 119 pins
 are over the slew limit.

@@ -105,9 +105,9 @@ its figure. In short:
   endpoints from a detour of the spine's clock net at global route, which
   the global route now stops on (design review S17). Round 19 missed setup
   at SS by 93.6 ps through a wire buffer placed 43 um off the spine, and
-  clock slew at TT and port skew in column 3's end of the spine, likely
-  from the keep-out and the tree step's wider legalizer reach, both taken
-  out again. `ev_ready`'s path from the core reset's synchronizer is false
+  clock slew at TT and port skew in column 3's end of the spine; the
+  keep-out and the tree step's wider legalizer reach, both taken out
+  again, may have caused them, which was not traced. `ev_ready`'s path from the core reset's synchronizer is false
   in the func and bist modes and in the flow, as `tests/formal/` proves.
 - IR drop (estimates). Round 17 and 17m read 1.86% (VDD) and 1.99% (VSS)
   against 2%, with 55.91 mW; round 18 1.78% and 1.52%; round 19 failed at
