@@ -20,52 +20,13 @@ set_propagated_clock [all_clocks]
 
 # On round 17's database the router stopped eight minutes into its first
 # iteration (DRT-1231) on the scan enable pin of a flop in the event port
-# whose net was routed, as the buffer ECO's route did on round 15
-# (top_eco_buffer.tcl). The pins that the router names so have their nets'
-# wires taken off, and the route starts again, four tries at most. The
-# router writes the database only at its end, so a stopped try leaves the
-# wires as they were. The flow's run target copies this session's output
-# into the stage's log, which is where the pins are read.
-set block [ord::get_db_block]
-set more_log $::env(LOG_DIR)/5_2_route_more.log
-if {![file exists $more_log]} {
-  utl::error FLW 1210 "top detailed route, continued: no log at $more_log to read stopped pins from"
-}
-set more_freed {}
-for {set try 1} {1} {incr try} {
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_more_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze_more.log \
-      -droute_end_iter $::env(TOP_DRT_MORE_ITER) -verbose 1 -drc_report_iter_step 4
-  } message]
-  if {!$failed} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $try >= 4} {
-    utl::error FLW 1211 "top detailed route, continued: the router stopped ($message) on try $try"
-  }
-  set handle [open $more_log]
-  set text [read $handle]
-  close $handle
-  set freed 0
-  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 1212 "top detailed route, continued: the router named $pin, which is not in the design"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL" && [lsearch -exact $more_freed [$net getName]] < 0} {
-      odb::dbWire_destroy [$net getWire]
-      lappend more_freed [$net getName]
-      incr freed
-    }
-  }
-  if {$freed == 0} {
-    utl::error FLW 1213 "top detailed route, continued: the router stopped on pins without access points, and no wire is left to take off"
-  }
-  utl::warn FLW 1214 "top detailed route, continued: try $try stopped on a pin without access points; $freed more nets to route again ([join $more_freed {, }])"
-}
+# whose net was routed, as the buffer ECO's route did on round 15; the
+# shared retry frees the nets of such pins and routes again.
+source [file join [file dirname [info script]] top_drt_retry.tcl]
+top_detailed_route_retry "top detailed route, continued" $::env(LOG_DIR)/5_2_route_more.log \
+  -output_drc $::env(REPORTS_DIR)/5_2_route_more_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_more.log \
+  -droute_end_iter $::env(TOP_DRT_MORE_ITER) -verbose 1 -drc_report_iter_step 4
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_more_antennas.log
 if { ![design_is_routed] } {

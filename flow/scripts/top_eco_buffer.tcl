@@ -1,8 +1,9 @@
 # BUFFER ECO ON THE ROUTED TOP
 # Slew, capacitance and hold misses that a threshold swap cannot mend (long
 # broadcast wires over the slew limit; hold paths whose cells are already
-# of the slowest flavour) are repaired on the routed database by sizing and
-# buffering, and only the nets that the repair touched are routed again.
+# of the slowest flavour), and the worst setup endpoint, are repaired on the
+# routed database by sizing and buffering, and only the nets that the
+# repair touched are routed again.
 # The threshold ECO (flow/scripts/top_eco_vt.tcl) follows on the result.
 #
 # Timing uses parasitics that flow/scripts/top_eco_extract.tcl extracted
@@ -51,6 +52,7 @@ proc eco_report {label} {
   report_worst_slack -min -digits 1
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 }
 eco_report "before the repair, with extracted parasitics"
 
@@ -80,11 +82,19 @@ lassign [eco_snapshot] cells_before nets_before
 
 remove_fillers
 # Slew and capacitance first, with a margin that the router's detours use
-# up, then hold; setup is left to the threshold ECO that follows, which
-# reads this result's own extraction.
+# up, then the worst setup endpoint, then hold; the other setup misses are
+# left to the threshold ECO that follows, which reads this result's own
+# extraction.
 set eco_slew_margin [expr {[info exists ::env(TOP_ECO_SLEW_MARGIN)] ? $::env(TOP_ECO_SLEW_MARGIN) : 10}]
 set eco_hold_margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 0.008}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
+# Setup: the worst endpoint alone (-repair_tns 0). Sign-off's only setup
+# miss on round 17m is rst_n to ev_ready in capture, a wire across the die
+# (0.22 ns on its way) that a threshold swap cannot shorten and that the
+# flow bounds 100 ps tighter than the modes; the report above names the
+# flow view's worst endpoints.
+repair_timing -setup -repair_tns 0 -skip_buffer_removal -max_buffer_percent 1 -verbose
+eco_report "after the slew and setup repair"
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -verbose
 
 # Only new and resized cells move: the others are locked around the
@@ -136,15 +146,21 @@ foreach net [$block getNets] {
     }
   }
 }
-# A new or moved cell can take the access points of its neighbours' pins:
-# on round 15 the router stopped ten minutes in (DRT-1231) on a scan
-# enable pin of a flop beside a new buffer, on a net that the repair had
-# not touched. The nets of every cell within a site row of a changed cell,
-# in its own row and the rows above and below, are routed again too.
+# The nets of cells near a changed cell can be routed again too, those
+# within TOP_ECO_NEAR um of it, in its own row and the rows above and
+# below. The default is none: the pin that stopped the router on rounds
+# 15 and 17 (DRT-1231) belonged to a flop that no new cell stood within
+# 2 um of, so freeing neighbours (1,885 nets on round 17) did not answer
+# it and only gave the router more to lay again; the retry below frees
+# the nets of the pins that the router names.
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(1.0 * $dbu)}]
+set near_um [expr {[info exists ::env(TOP_ECO_NEAR)] ? $::env(TOP_ECO_NEAR) : 0}]
+set reach [expr {round($near_um * $dbu)}]
 set changed_boxes {}
 dict for {name now} $cells_after {
+  if {$reach <= 0} {
+    break
+  }
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
@@ -220,52 +236,12 @@ if {[info exists ::env(TOP_ECO_STOP)] && $::env(TOP_ECO_STOP) eq "placed"} {
   exit
 }
 source $::env(PRE_DETAIL_ROUTE_TCL)
-# On round 15 the router stopped ten minutes in (DRT-1231) on the scan
-# enable pin of a flop that neither the repair nor the legalization had
-# touched, beside one of the notches' tap cells, whose net kept its wires;
-# pin_access alone, on the same database, found an access point for every
-# pin. The pins that the router names so have their nets' wires taken off,
-# and the route starts again, a few times at most. The router writes the
-# database only at its end, so a stopped route leaves it as it was.
-# The flow's run target copies this session's output into the stage's log.
-set eco_log $::env(LOG_DIR)/5_4_eco_buffer.log
-if {![file exists $eco_log]} {
-  set eco_log ""
-}
-set eco_freed {}
-for {set try 1} {1} {incr try} {
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_buffer_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_buffer_maze.log \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  } message]
-  if {!$failed} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $eco_log eq "" || $try >= 4} {
-    utl::error FLW 1192 "top eco buffer: the detailed route stopped ($message) on try $try"
-  }
-  set handle [open $eco_log]
-  set text [read $handle]
-  close $handle
-  set freed 0
-  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 1193 "top eco buffer: the router named $pin, which is not in the design"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL" && [lsearch -exact $eco_freed [$net getName]] < 0} {
-      odb::dbWire_destroy [$net getWire]
-      lappend eco_freed [$net getName]
-      incr freed
-    }
-  }
-  if {$freed == 0} {
-    utl::error FLW 1194 "top eco buffer: the router stopped on pins without access points, and no wire is left to take off"
-  }
-  utl::warn FLW 1195 "top eco buffer: route try $try stopped on a pin without access points; $freed more nets to route again"
-}
+# The router can stop on a pin without access points (DRT-1231) on a net
+# that nothing touched; the shared retry frees such nets and routes again.
+source [file join [file dirname [info script]] top_drt_retry.tcl]
+top_detailed_route_retry "top eco buffer" $::env(LOG_DIR)/5_4_eco_buffer.log \
+  -output_drc $::env(REPORTS_DIR)/5_4_eco_buffer_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_buffer_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 top_check_placement "top eco buffer fill"

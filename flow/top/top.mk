@@ -138,7 +138,7 @@ TOP_DRT_MORE_ITER ?= 16
 top-route-more: top-route
 	scripts/stage.py --stamp $(TOP_STAMPS)/route_more.sha --words "$(TOP_DONT_USE)" $(TOP_CORES) \
 		$(TOP_ROUTE_CORES) $(TOP_DRT_MORE_ITER) \
-		--inputs $(TOP_STAMPS)/route.sha flow/scripts/top_drt_more.tcl flow/scripts/top_drt_layers.tcl \
+		--inputs $(TOP_STAMPS)/route.sha flow/scripts/top_drt_more.tcl flow/scripts/top_drt_retry.tcl flow/scripts/top_drt_layers.tcl \
 		--outputs $(TOP_RESULTS)/5_2_route_more.odb -- \
 		bash -c '$(TOP_ROUTE_FLOW) TOP_DRT_MORE_ITER=$(TOP_DRT_MORE_ITER) \
 			run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_drt_more.tcl RUN_LOG_NAME_STEM=5_2_route_more && \
@@ -154,11 +154,10 @@ top-fill: top-route-more
 # final report and GDS start from. TOP_ECO=vt, the default, swaps cells
 # between threshold flavours on the routed wires, so that nothing is routed
 # again (flow/scripts/top_eco_vt.tcl). TOP_ECO=buffer first repairs slew,
-# capacitance and hold by sizing and buffering, routes the touched nets
-# again (flow/scripts/top_eco_buffer.tcl) and then swaps flavours on its
-# result; its detailed route has not yet run to its end (round 15: the
-# router stopped on a pin without access points, DRT-1231, which the
-# script now answers by routing that pin's net again). TOP_ECO=repair is
+# capacitance, the worst setup endpoint and hold by sizing and buffering,
+# routes the touched nets again (flow/scripts/top_eco_buffer.tcl, with the
+# retry of flow/scripts/top_drt_retry.tcl on pins without access points)
+# and then swaps flavours on its result. TOP_ECO=repair is
 # the older form of the buffer ECO, which extracts in the session that
 # routes (flow/scripts/top_eco.tcl), and TOP_ECO=none passes the routed
 # database on unchanged (flow/scripts/top_eco_none.tcl). The scripts count
@@ -173,7 +172,7 @@ TOP_ECO_FIRST := $(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco
 	test -s $(TOP_RESULTS)/5_4_eco_vt.spef &&
 else ifeq ($(TOP_ECO),buffer)
 TOP_ECO_SCRIPT := flow/scripts/top_eco_vt.tcl
-TOP_ECO_MORE := flow/scripts/top_eco_buffer.tcl flow/scripts/top_place_check.tcl
+TOP_ECO_MORE := flow/scripts/top_eco_buffer.tcl flow/scripts/top_drt_retry.tcl flow/scripts/top_place_check.tcl
 TOP_ECO_FIRST := TOP_ECO_SPEF=5_4_eco_extract.spef \
 		$(TOP_ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	test -s $(TOP_RESULTS)/5_4_eco_extract.spef && \
