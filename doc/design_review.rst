@@ -398,7 +398,10 @@ the last column.
        count from 390 to 257 (330 to 201 in the spine), sign-off's routing
        shorts from 170 to 35 and its LVS shorts from 44 to 4, and sign-off's
        DRC check passes on it; the field at x = 320 to 340 um kept 77 of
-       its 82. The keep-out: round 18b, with round
+       its 82. The buffer ECO routed on round 17m left 103 (52 in the
+       spine, 36 at x = 320 to 340 um) and sign-off 9 LVS shorts, 49 of the
+       router's at two tiles' edge on nets of its own new buffers (round
+       21, ``runs/top_route_13.rst``). The keep-out: round 18b, with round
        18's slew margin, left 1,812 router violations against round 18's
        1,863 (3% fewer). Round 19, without the margin, left 611 against
        round 17's 390, 256 in column 3's field and 193 in column 2's
@@ -419,7 +422,10 @@ the last column.
        of uncertainty in place of 8 ps, so that the flow's repair leaves
        about 35 ps there (commit 45f720d); sign-off's modes and the timing
        view keep 8 ps.
-     - Open: round 20 is built on it, with 3,691 hold buffers after the
-       clock tree (round 19: 2,718) and hold +0.9 ps at global route in
-       the flow's view; its routed hold was not yet read
-       (``runs/top_route_12.rst``).
+     - Open: round 20 is built on it, with hold +0.9 ps at global route in
+       the flow's view; it was not routed to its end
+       (``runs/top_route_12.rst``). The buffer ECO, which reads the same
+       constraints, put 257 hold buffers on round 17m's routed database,
+       and sign-off then read hold met in every mode and corner (round
+       21, ``runs/top_route_13.rst``); flat timing still misses by 20.9 ps
+       in shift from ``scan_en`` and 8.6 ps into a lockup latch.

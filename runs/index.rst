@@ -352,5 +352,15 @@ Each run's record is beside this file.
      - not read
      - +0.9 (global route, the flow's estimate)
      - 6 after the repair
-     - clock trunk check passes (14.9 um); 909 router violations after eight iterations (round 17: 390); continued route running at the record (see record)
+     - clock trunk check passes (14.9 um); 909 router violations after eight iterations (round 17: 390); continued route stopped after one iteration (896) when its session ended
      - not read
+   * - top_route_13 (round 21, buffer ECO)
+     - round 17m's database, ECO of fbc4f46
+     - adt_top
+     - buffer ECO (slew, worst setup endpoint, hold) routed to its end, threshold ECO, GDS and full sign-off
+     - -80.1 (sign-off, SS, func, through the ECO's new buffer wire8104); -56.5 in capture (``rst_n`` to ``ev_ready``)
+     - -80.1 (sign-off, 1 endpoint)
+     - met in every mode (sign-off); flat -8.6 (FF, func), -20.9 (FF, shift)
+     - as round 17 (6)
+     - 103 router violations (round 17m: 257); sign-off: SIGNOFF OPEN, 21 passed, every miss pending; 85 shorts in the routing report, 9 LVS shorts, 83 slew pins over (0.708 ns); power 55.92 mW, IR 1.86% VDD, 1.99% VSS (estimates)
+     - 5,210.5 (sign-off)

@@ -236,7 +236,11 @@ global route: setup, hold         -202.2, -33.3    -0.1, -0.8       -73.9, +0.9
 trunk check at global route       14.9 um          4.7 um           14.9 um (PASS)
 ================================  ===============  ===============  ===============
 
-(setup and hold in ps, in the flow's own view with its constraints.) The
+(setup and hold in ps, in the flow's own view with its constraints; the
+hold buffers as the tree step's repair reports them. Round 20's database
+after the tree holds 5,472 cells named as hold buffers against the
+3,691 that its repair reports, and round 17's 5,351 in both; the
+difference was not traced, so the row does not compare like with like.) The
 only path under zero at global route is ``rst_n`` to ``ev_ready``, under
 the flow's own bound 100 ps short of the modes' (commit 84d731b): -73.9 ps
 against 841 ps is +26.1 ps against the modes' 941 ps, where round 19's

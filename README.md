@@ -9,7 +9,7 @@ copies of one L-shaped tile (`adt_tile`) under a top (`adt_top`) that holds
 the weight, centroid and spy-buffer SRAMs, the registers, memory BIST and an
 IEEE 1149.1 TAP.
 
-![Round 17m routed (round 17 with the detailed route continued): the top's cells, the tiles and SRAMs, and in black the router's 257 violations](runs/img/top_route_12_r17m_drc.png)
+![Round 21 routed (round 17m with the buffer ECO): the top's cells, the tiles and SRAMs, and in black the router's 103 violations](runs/img/top_route_13_r21_drc.png)
 
 The design is **not signed off** as a whole. The tile (`adt_tile`) as
 first built, with its pins in groups, was signed off: `SIGNOFF PASS
@@ -43,9 +43,18 @@ passed its global route with the clock trunk on course and every path
 but the flow-only bound met; its first eight detailed-route iterations
 left 909 violations (round 17: 390), 562 of them (after five) at x = 240
 to 260 um in the spine, where nets of `u_control` cross, and its continued
-route was running when this was written (`runs/top_route_12.rst`).
-The tile's `levels` check passes on the signed-off tile. An ECO that buffers and
-routes (`TOP_ECO=buffer`) has not yet run to its end. The RTL was frozen at commit
+route was stopped after its first iteration when the session that ran
+it ended, and it has no sign-off. Round 21 (`runs/top_route_13.rst`)
+ran the buffer ECO (`TOP_ECO=buffer`, commit fbc4f46) to its end for the
+first time, on round 17m's routed database: 312 cells added, 763 nets
+routed again, 103 router violations left. Its sign-off reads `SIGNOFF
+OPEN adt_top`, 21 passed, with hold met in every mode and the clocks,
+DRC and IR checks passing, but it adds a setup miss of 80.1 ps at SS
+through a new buffer whose net detours (335.8 um for about 154 um),
+routing shorts at two tiles' east edge, and 9 LVS shorts, so round 17m
+and round 21 each have misses that the other does not.
+The tile's `levels` check passes on the signed-off tile. The ECO that buffers and
+routes (`TOP_ECO=buffer`) ran to its end on round 17m's database in round 21. The RTL was frozen at commit
 5d98df5 and has changed since only as the specification's RTL freeze
 section lists, each change with its reason (commits cf66208, 463ee59,
 0767181 and 47de206, each with bench, coverage and mutants passing).
@@ -70,11 +79,11 @@ section lists, each change with its reason (commits cf66208, 463ee59,
 | top cells of its own | 23,000 planned (limit 39,000) | 22,886 synthesized | `runs/top_route_01.rst` |
 | top scan chains | 32, within 1% | 1,185 to 1,187 flops (0.17%), 67 lockup latches, round 5; 1,191 to 1,193 (0.17%), rounds 13, 15, 17, 17m, 18 and 19; shift simulation passes on those rounds' routed netlists | `runs/top_route_02.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
 | top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `runs/top_route_01.rst` |
-| top setup and hold, every mode | 0 ps or better | round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps; round 14 routed (no ECO): setup -164.3 ps (SS), hold -9.2 ps (func, FF), -61.8 ps (shift, SS), and flat -38.3 ps (func, FF); round 15 at global route: +29.5 ps, +6.2 ps; round 15 routed, after the threshold ECO: every core path met at SS, setup -86.7 ps from a scan input and -55.7 ps into a scan output, hold -6.3 ps (func, FF, a scan input) and -14.3 ps (shift, FF); round 17 routed, after the threshold ECO: setup met at SS in func, shift and bist, -30.4 ps in capture (`rst_n` to `ev_ready`), hold -4.6 ps (func, capture, bist, FF, into a lockup latch; 3 endpoints, `scan_in[31]` among them) and -17.0 ps (shift, FF); flat -18.7 ps (func, FF, into a lockup latch); round 18 routed, after the threshold ECO: `rst_n` to `ev_ready` met (+103.1 ps), setup -84.0 ps (func, capture, bist, SS, into `scan_out[6]`), hold -81.2 ps (FF, 601 endpoints in func, 650 in shift), from a clock detour at global route; round 19 routed, after the threshold ECO: `rst_n` to `ev_ready` +42.8 ps, setup -93.6 ps (func, capture, bist, SS, 116 endpoints), hold -7.5 ps (func, FF, 24 endpoints) and -17.9 ps (shift, FF, 74); flat -24.1 ps (func, FF, into a lockup latch); round 17m (round 17 with the route continued): setup -40.0 ps in capture (`rst_n` to `ev_ready`), hold -4.9 ps (func, FF, 4 endpoints) and -16.8 ps (shift, FF, 51), otherwise met | `runs/top_route_02.rst`, `runs/top_route_04.rst` to `runs/top_route_11.rst`, `runs/top_route_12.rst` |
-| top routing | no violation | round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off; round 15: 2 and 2 overflow (no track there), 373 router violations, 147 shorts at sign-off's routing check, 12 DRC markers in 2 rules and 52 LVS shorts; round 17: 7 and 6 overflow, 390 router violations, 170 shorts at sign-off's routing check, 18 DRC markers in 5 rules and 44 LVS shorts; round 18 (20% slew margin): 31 and 34 overflow, 1,863 router violations, 698 shorts, 104 DRC markers in 13 rules and 131 LVS shorts; round 19 (keep-out, no margin): 15 overflow after the repair, 611 router violations, 287 shorts at sign-off's routing check, 29 DRC markers in 5 rules, 69 LVS shorts; round 17m (round 17's route continued 15 iterations): 257 router violations, 35 shorts at sign-off's routing check, no DRC marker in the judged rules, 4 LVS shorts | `runs/top_route_02.rst` to `runs/top_route_11.rst`, `runs/top_route_12.rst` |
+| top setup and hold, every mode | 0 ps or better | round 21 (round 17m with the buffer ECO): setup -80.1 ps (SS, func, capture and bist, 1 endpoint) and -56.5 ps in capture (`rst_n` to `ev_ready`), hold met in every mode; round 5 routed: setup -937.3 ps (SS), hold -245.1 ps (func), -488.4 ps (shift); round 12b routed (RTL of 463ee59, no ECO): setup -226.9 ps, hold -12.4 ps (func), -49.1 ps (shift), all at SS; round 13 routed (no ECO, 5,037 router violations left, so approximate): setup -320.8 ps (SS), hold -37.2 ps (func, FF), -73.6 ps (shift, SS); round 14 at global route: -4.1 ps, +10.0 ps; round 14 routed (no ECO): setup -164.3 ps (SS), hold -9.2 ps (func, FF), -61.8 ps (shift, SS), and flat -38.3 ps (func, FF); round 15 at global route: +29.5 ps, +6.2 ps; round 15 routed, after the threshold ECO: every core path met at SS, setup -86.7 ps from a scan input and -55.7 ps into a scan output, hold -6.3 ps (func, FF, a scan input) and -14.3 ps (shift, FF); round 17 routed, after the threshold ECO: setup met at SS in func, shift and bist, -30.4 ps in capture (`rst_n` to `ev_ready`), hold -4.6 ps (func, capture, bist, FF, into a lockup latch; 3 endpoints, `scan_in[31]` among them) and -17.0 ps (shift, FF); flat -18.7 ps (func, FF, into a lockup latch); round 18 routed, after the threshold ECO: `rst_n` to `ev_ready` met (+103.1 ps), setup -84.0 ps (func, capture, bist, SS, into `scan_out[6]`), hold -81.2 ps (FF, 601 endpoints in func, 650 in shift), from a clock detour at global route; round 19 routed, after the threshold ECO: `rst_n` to `ev_ready` +42.8 ps, setup -93.6 ps (func, capture, bist, SS, 116 endpoints), hold -7.5 ps (func, FF, 24 endpoints) and -17.9 ps (shift, FF, 74); flat -24.1 ps (func, FF, into a lockup latch); round 17m (round 17 with the route continued): setup -40.0 ps in capture (`rst_n` to `ev_ready`), hold -4.9 ps (func, FF, 4 endpoints) and -16.8 ps (shift, FF, 51), otherwise met | `runs/top_route_02.rst`, `runs/top_route_04.rst` to `runs/top_route_11.rst`, `runs/top_route_12.rst` |
+| top routing | no violation | round 21: 103 router violations, 85 shorts in sign-off's routing report, 9 LVS shorts; round 5: global route 312 overflow, detailed route 1,280 violations after eight passes; rounds 7 to 11 at global route: 381 to 735 overflow, 597 to 945 after the repair; round 12b: 3 overflow, 7,595 router violations; round 13: 95 and 190 overflow, 5,037 router violations (4,984 in the spine, 3 at the weight SRAM); round 14: 12 and 13 overflow, 1,024 router violations, 107 DRC markers and 90 LVS shorts at sign-off; round 15: 2 and 2 overflow (no track there), 373 router violations, 147 shorts at sign-off's routing check, 12 DRC markers in 2 rules and 52 LVS shorts; round 17: 7 and 6 overflow, 390 router violations, 170 shorts at sign-off's routing check, 18 DRC markers in 5 rules and 44 LVS shorts; round 18 (20% slew margin): 31 and 34 overflow, 1,863 router violations, 698 shorts, 104 DRC markers in 13 rules and 131 LVS shorts; round 19 (keep-out, no margin): 15 overflow after the repair, 611 router violations, 287 shorts at sign-off's routing check, 29 DRC markers in 5 rules, 69 LVS shorts; round 17m (round 17's route continued 15 iterations): 257 router violations, 35 shorts at sign-off's routing check, no DRC marker in the judged rules, 4 LVS shorts | `runs/top_route_02.rst` to `runs/top_route_11.rst`, `runs/top_route_12.rst` |
 | top IR drop | 2.0% | the bumps as sources: round 5 9.32% (VDD), 6.61% (VSS); round 12b with round 10's grid, routed: 1.32% (VDD), 1.65% (VSS); round 14 routed: 1.32% (VDD), 1.39% (VSS); round 15 routed, six straps without stacks in the spine: 1.83% (VDD), 1.99% (VSS); round 17 routed: 1.86% (VDD) and 1.99% (VSS); round 18 routed: 1.78% (VDD) and 1.52% (VSS); round 19 routed: 2.59% (VDD) and 2.05% (VSS), round 19f (fill redone) 2.45% and 2.05%; round 17m 1.86% and 1.99%; estimates (the SRAMs' power as their views state) | `runs/top_route_03.rst`, `runs/top_route_04.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
 | top spine cuts | within the track budget | round 5 routed: 219, 388, 370, 335 nets against 528; round 12b routed: 199, 398, 414, 410 against 527; round 13 routed: 211, 436, 410, 405 against 583 (M4 and M6 no longer held back); round 15 routed: 255, 435, 419, 406 against 583; round 17 routed: 252, 441, 419, 411 against 583; round 18 routed: 260, 442, 419, 408; round 19 routed: 244, 444, 419, 411; round 17m routed: 252, 440, 419, 411 | `scripts/check_spine_cuts.py`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (first tile), SIGNOFF FAIL on electrical (round 15's tile, 25 checks pass), SIGNOFF PASS (round 17's tile, 26 checks); top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them; round 14: 19, clocks among them; round 15: 18, clocks failing only on a pending row to remove; round 17: SIGNOFF OPEN, 20 passed, every miss on the pending list; round 18: SIGNOFF FAIL, 19 passed, clocks failing on port skew; round 19: SIGNOFF FAIL, 18 passed, lvs, clocks and ir failing; round 19f, its fill redone: SIGNOFF FAIL, 18 passed, ir and clocks failing; round 17m, round 17 with the route continued: SIGNOFF FAIL, 16 passed, drc, clocks and ir failing only on pending rows no longer met and power, ir and levels stopped on a tile report missing from the work folder; with those rows off, SIGNOFF OPEN, 21 passed, every miss on the pending list) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
+| sign-off | SIGNOFF PASS at both levels | round 21 (buffer ECO): SIGNOFF OPEN adt_top, 21 passed, every miss on the pending list; tile: SIGNOFF PASS (first tile), SIGNOFF FAIL on electrical (round 15's tile, 25 checks pass), SIGNOFF PASS (round 17's tile, 26 checks); top: SIGNOFF FAIL (round 5: 16 checks pass; round 12b: 17; round 13: 19, levels among them; round 14: 19, clocks among them; round 15: 18, clocks failing only on a pending row to remove; round 17: SIGNOFF OPEN, 20 passed, every miss on the pending list; round 18: SIGNOFF FAIL, 19 passed, clocks failing on port skew; round 19: SIGNOFF FAIL, 18 passed, lvs, clocks and ir failing; round 19f, its fill redone: SIGNOFF FAIL, 18 passed, ir and clocks failing; round 17m, round 17 with the route continued: SIGNOFF FAIL, 16 passed, drc, clocks and ir failing only on pending rows no longer met and power, ir and levels stopped on a tile report missing from the work folder; with those rows off, SIGNOFF OPEN, 21 passed, every miss on the pending list) | `runs/tile_route_01.rst`, `runs/top_route_02.rst`, `runs/top_route_04.rst`, `runs/top_route_05.rst`, `runs/top_route_07.rst`, `runs/top_route_08.rst`, `runs/top_route_09.rst`, `runs/top_route_10.rst`, `runs/top_route_11.rst`, `runs/top_route_12.rst` |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
 views and abstract models, so the top's timing is an estimate.
@@ -84,7 +93,15 @@ views and abstract models, so the top's timing is an estimate.
 Every miss of the top's sign-off run is a row of `signoff/pending`, with
 its figure. In short:
 
-- Round 17m (`runs/top_route_12.rst`), the best routed top: its misses
+- Round 21 (`runs/top_route_13.rst`), round 17m with the buffer ECO:
+  hold met everywhere, 83 pins over the slew limit (0.708 ns at most),
+  setup -80.1 ps at SS through the ECO's new buffer `wire8104`, whose net
+  the router took 335.8 um for a span of about 154 um, -56.5 ps in capture
+  from `rst_n` to `ev_ready`, 103 router violations (49 of them shorts
+  with the obstructions of `u_tile_0` and `u_tile_4` at x = 131 um, on
+  nets of new buffers in the channel) and 9 LVS shorts. The ECO judged
+  the nets it changed on placement estimates only.
+- Round 17m (`runs/top_route_12.rst`), the best routed top before the ECO: its misses
   are setup in capture from `rst_n` to `ev_ready` (-40.0 ps), hold at FF
   on 4 endpoints in func (-4.9 ps, into a lockup latch) and on 51 in shift
   (-16.8 ps, the register port's held write data into the register file,
@@ -123,8 +140,13 @@ its figure. In short:
   and routed 2,275 nets again; its router stopped on the same pin, and the
   second try counted 16,492 violations after its first pass and was
   stopped in its second pass, unfinished, when the session that ran it
-  ended. It has not yet run to its end on any database.
-- Flat timing. Round 17m: setup -40.0 ps at SS in capture as sign-off,
+  ended. With the neighbours' nets no longer freed by default and the
+  retry shared with the continued route (commit fbc4f46), it ran to its
+  end on round 17m's database in round 21 (`runs/top_route_13.rst`): its
+  router did not stop and left 103 violations after eight iterations.
+- Flat timing. Round 21: setup -80.1 ps at SS as sign-off, hold -8.6 ps
+  at FF from `u_tile_1`'s last scan flop into `scan_lockup_8_1`, -20.9 ps
+  at FF in shift from `scan_en`. Round 17m: setup -40.0 ps at SS in capture as sign-off,
   hold -19.9 ps at FF from `u_tile_1`'s last scan flop into
   `scan_lockup_8_1`, -21.9 ps at FF in shift from `scan_en`. Round 19: setup -93.6 ps at SS as sign-off, hold -24.1 ps
   at FF from `u_tile_0`'s last scan flop into `scan_lockup_0_1`, -33.0 ps
@@ -160,9 +182,9 @@ period, a wrong SPEF, a 5% limit, a cell moved into an L, round 18's detoured cl
 
 | check | script | state |
 |---|---|---|
-| scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass, 498 and 499, spread 0.20%; top: pass on round 17m's routed netlist, 1,191 to 1,193, spread 0.17% (rounds 13, 15, 17, 18 and 19 the same; round 5: 1,185 to 1,187) |
+| scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass, 498 and 499, spread 0.20%; top: pass on round 21's and round 17m's routed netlists, 1,191 to 1,193, spread 0.17% (rounds 13, 15, 17, 18 and 19 the same; round 5: 1,185 to 1,187) |
 | no control output unknown after reset | `scripts/four_state.py` (Icarus) | tile: pass; top: pass on round 17m's routed netlist with round 17's tile (rounds 5, 15, 17, 18 and 19 too) |
-| flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | fail on round 17m: setup -40.0 ps (SS, capture) from `rst_n` to `ev_ready`, hold -19.9 ps (FF) into `scan_lockup_8_1` after a tile's chain, -21.9 ps (FF, shift) from `scan_en`; round 19: setup -93.6 ps (SS), hold -24.1 ps (FF) into `scan_lockup_0_1`, -33.0 ps (FF, shift); round 18 after the ECO: setup -34.7 ps (SS, func) from `u_tile_5`'s scan path to `scan_out[12]`, hold -81.2 ps (FF) into column 1's centroid registers and -88.2 ps (FF, shift) from `scan_en`, all behind the clock detour; round 17: setup -30.4 ps (SS, capture) from `rst_n` to `ev_ready`, hold -18.7 ps (FF) into a lockup latch after a tile's chain, -20.1 ps (FF, shift) from `scan_en`; round 15: setup -55.9 ps (SS) from a scan input, hold -20.0 ps (SS) and -23.0 ps (FF) from scan inputs, -20.4 ps (FF, shift) from `scan_en`; round 14: setup -164.3 ps, hold -38.3 ps into a lockup latch; round 5: setup -937.3 ps, hold -294.7 ps |
+| flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | fail on round 21: setup -80.1 ps (SS), hold -8.6 ps (FF) into `scan_lockup_8_1`, -20.9 ps (FF, shift) from `scan_en`; on round 17m: setup -40.0 ps (SS, capture) from `rst_n` to `ev_ready`, hold -19.9 ps (FF) into `scan_lockup_8_1` after a tile's chain, -21.9 ps (FF, shift) from `scan_en`; round 19: setup -93.6 ps (SS), hold -24.1 ps (FF) into `scan_lockup_0_1`, -33.0 ps (FF, shift); round 18 after the ECO: setup -34.7 ps (SS, func) from `u_tile_5`'s scan path to `scan_out[12]`, hold -81.2 ps (FF) into column 1's centroid registers and -88.2 ps (FF, shift) from `scan_en`, all behind the clock detour; round 17: setup -30.4 ps (SS, capture) from `rst_n` to `ev_ready`, hold -18.7 ps (FF) into a lockup latch after a tile's chain, -20.1 ps (FF, shift) from `scan_en`; round 15: setup -55.9 ps (SS) from a scan input, hold -20.0 ps (SS) and -23.0 ps (FF) from scan inputs, -20.4 ps (FF, shift) from `scan_en`; round 14: setup -164.3 ps, hold -38.3 ps into a lockup latch; round 5: setup -937.3 ps, hold -294.7 ps |
 | `ev_ready` low in the cycle after any edge that finds the core reset asserted (the reason for its false path) | `tests/formal/ev_ready_reset.sby` (SymbiYosys, k-induction) | pass (CI); fails on a ready register that ignores the reset |
 | bump feed points equal their generator's output | `scripts/bump_sources.py --check` | pass (CI) |
 | SLVT share a level | `scripts/check_slvt.py` | pass: tile 13.9%, top 19.0% of its own cells, 14.6% with the tiles (round 18, routed, after the threshold ECO; rounds 15 and 17: 18.7% and 14.5%) |
