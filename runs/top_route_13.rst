@@ -181,8 +181,10 @@ What comes next
   repair must keep such buffers out of the channel, is open.
 - Round 20 (main's flow) still needs its continued route and sign-off.
   Its extra violations at x = 240 to 260 um came with a global route
-  that put about 13% more demand there, with placement unchanged from
-  round 17's. The hold margin's own buffers stand outside that window,
+  that put about 13% more demand there (global-route guides of
+  ``route.guide`` summed by 20 um column in the spine band), with
+  ``3_place.odb`` byte for byte round 17's. Every group of nets there
+  gained violations, not only ``u_control``'s. The hold margin's own buffers stand outside that window,
   and whether the margin caused the global route to differ was not
   proved.
 - In round 20's tree step, the repair's log reports 3,691 hold buffers

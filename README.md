@@ -42,9 +42,10 @@ margin from `reg_clk` to `clk` in the flow, and the continued route),
 passed its global route with the clock trunk on course and every path
 but the flow-only bound met; its first eight detailed-route iterations
 left 909 violations (round 17: 390), 562 of them (after five) at x = 240
-to 260 um in the spine, where nets of `u_control` cross, and its continued
-route was stopped after its first iteration when the session that ran
-it ended, and it has no sign-off. Round 21 (`runs/top_route_13.rst`)
+to 260 um in the spine, where its global route put about 13% more
+demand than round 17's on the same placement (`runs/top_route_13.rst`).
+Its continued route was stopped after its first iteration when the
+session that ran it ended, and it has no sign-off. Round 21 (`runs/top_route_13.rst`)
 ran the buffer ECO (`TOP_ECO=buffer`, commit fbc4f46) to its end for the
 first time, on round 17m's routed database: 312 cells added, 763 nets
 routed again, 103 router violations left. Its sign-off reads `SIGNOFF
