@@ -161,7 +161,7 @@ its figure. In short:
   macro overlap; `scripts/check_l_overlap.py` stands in) and cannot take the
   tiles' scan inputs under `[[inserted]]` (equiv and rtl; the scan shift
   simulation stands in). These rows start with 'tool:'; each was tried again
-  with signoff 1.6d in the full runs of rounds 14, 15, 17, 17m, 18 and 19
+  with signoff 1.6d in the full runs of rounds 14, 15, 17, 17m, 18, 19 and 21
   and failed the same way.
 - One mutant survived at the top in the runs on the RTL of cf66208
   (`adt_batch_table.sv`, `collect_valid[3]` inverted); later draws caught
