@@ -399,9 +399,9 @@ the last column.
        shorts from 170 to 35 and its LVS shorts from 44 to 4, and sign-off's
        DRC check passes on it; the field at x = 320 to 340 um kept 77 of
        its 82. The buffer ECO routed on round 17m left 103 (52 in the
-       spine, 36 at x = 320 to 340 um) and sign-off 9 LVS shorts, 49 of the
-       router's at two tiles' edge on nets of its own new buffers (round
-       21, ``runs/top_route_13.rst``). The keep-out: round 18b, with round
+       spine, 36 at x = 320 to 340 um) and sign-off 9 LVS shorts, 25 of the
+       router's at two tiles' edge on nets from buffers in the channel,
+       four of them new (round 21, ``runs/top_route_13.rst``). The keep-out: round 18b, with round
        18's slew margin, left 1,812 router violations against round 18's
        1,863 (3% fewer). Round 19, without the margin, left 611 against
        round 17's 390, 256 in column 3's field and 193 in column 2's

@@ -54,11 +54,13 @@ The figures are the flow's own view with its constraints: ``rst_n`` to
 ``ev_ready`` under the flow's bound, 100 ps short of the modes', and hold
 from ``reg_clk`` to ``clk`` with 33 ps of uncertainty (design review
 S19). The setup repair worked on ``ev_ready`` alone and took it from
--140.0 to -107.1 ps. Its threshold swaps on the way also cleared the
-other 35 endpoints under zero in that view (TNS -769.3 to -107.1 ps).
+-140.0 to -107.1 ps. After it, no other endpoint was under zero in that
+view (TNS -769.3 to -107.1 ps); which of its 59 resizes cleared them was
+not read.
 
-The router did not stop this time. Its eight iterations took 1 h 09 min,
-24.5 GB at most::
+The router did not stop this time. Its route (``-droute_end_iter 8``)
+took 1 h 09 min, 24.5 GB at most, with these counts at the end of each
+pass in its log::
 
     3369 512 363 221 169 158 134 132 103
 
@@ -95,19 +97,23 @@ shorts on M2, M3, M4, M6           41, 70, 15, 27    14, 29, 7, 30
 (black: the router's 103 violations; ``flow/scripts/top_picture.py`` on
 round 21's final database with the ECO's report.)
 
-Most of the 49 outside the spine are new. They lie mostly at x = 130.6 to 130.9 um, on
-the east edge of ``u_tile_0`` and ``u_tile_4``, five markers a net on
-five nets (``u_bias_bank/net8136``, ``g_column[0].u_column/net7775``,
-``u_sequencer/net8126``, ``u_batch_table/net7502``, ``net8114``) that
-run from wire buffers in the channel at x = 131.8 um over the tile to
-the west. Each is a short between the net and the tile's obstruction on
-M2 to M6: the router stepped up to M7 just inside the tile's edge. Three
-of the five nets are new, made by the ECO's repair (``net8114``,
-``u_sequencer/net8126`` and ``u_bias_bank/net8136``, on the new buffers
-``wire8115``, ``u_sequencer/wire8127`` and ``u_bias_bank/wire8137``). The
-other two, ``g_column[0].u_column/net7775`` and ``u_batch_table/net7502``,
-link the same cells as in round 17m, whose router reported nothing
-there; why their wires were laid again was not read.
+Of the 49 outside the spine and pockets, 25 lie at x = 130.6 to 130.9
+um, on the east edge of ``u_tile_0`` and ``u_tile_4``: five markers on
+each of ``u_bias_bank/net8136``, ``g_column[0].u_column/net7775``,
+``u_sequencer/net8126`` and ``u_batch_table/net7502``, and one or two on
+``net8114``, ``net444``, ``u_batch_table/net7500`` and ``net8118``. Each
+is a short (on ``net8118`` a spacing marker) between the net and the
+tile's obstruction on M2 to M6, on nets that run from wire buffers in
+the channel at x = 131.8 um over the tile to the west; the router likely
+stepped up to M7 just inside the tile's edge, which was not read from the
+wires. ``u_bias_bank/net8136``, ``u_sequencer/net8126``, ``net8114`` and
+``net8118`` are new, on the ECO's new buffers ``u_bias_bank/wire8137``,
+``u_sequencer/wire8127``, ``wire8115`` and ``wire8119``.
+``g_column[0].u_column/net7775`` and ``u_batch_table/net7502`` link the
+same cells as in round 17m, whose router reported nothing there, and why
+their wires were laid again was not read. The other 24 lie between x =
+47 and 327 um at y = 14 to 36 um, shorts with VDD or VSS among them;
+they were not compared with round 17m's 41.
 
 Sign-off
 --------
@@ -173,20 +179,19 @@ What comes next
 ---------------
 
 - The buffer ECO should judge its own routed result. A second round on
-  the routed ECO's extraction would see ``net8103``'s detour and the five
-  nets that step into the tiles, which placement estimates did not.
-- The new buffers whose nets leave the channel at x = 131 um over
-  ``u_tile_0`` and ``u_tile_4`` gave 49 router violations at the tiles'
-  edge. Whether the router clears them given more iterations, or the
+  the routed ECO's extraction would see ``net8103``'s detour and the nets
+  that step into the tiles, which placement estimates did not.
+- The nets that leave the channel at x = 131 um over ``u_tile_0`` and
+  ``u_tile_4`` carry 25 router violations at the tiles' edge. Whether the router clears them given more iterations, or the
   repair must keep such buffers out of the channel, is open.
 - Round 20 (main's flow) still needs its continued route and sign-off.
   Its extra violations at x = 240 to 260 um came with a global route
   that put about 13% more demand there (global-route guides of
   ``route.guide`` summed by 20 um column in the spine band), with
   ``3_place.odb`` byte for byte round 17's. Every group of nets there
-  gained violations, not only ``u_control``'s. The hold margin's own buffers stand outside that window,
-  and whether the margin caused the global route to differ was not
-  proved.
+  gained violations, not only ``u_control``'s. The hold margin's own
+  buffers stand outside that window, and whether the margin caused the
+  global route to differ was not proved.
 - In round 20's tree step, the repair's log reports 3,691 hold buffers
   inserted, but the database after the tree holds 5,472 cells named as
   hold buffers (round 17: 5,351 and 5,351). Record 12's table compares

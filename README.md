@@ -54,8 +54,7 @@ DRC and IR checks passing, but it adds a setup miss of 80.1 ps at SS
 through a new buffer whose net detours (335.8 um for about 154 um),
 routing shorts at two tiles' east edge, and 9 LVS shorts, so round 17m
 and round 21 each have misses that the other does not.
-The tile's `levels` check passes on the signed-off tile. The ECO that buffers and
-routes (`TOP_ECO=buffer`) ran to its end on round 17m's database in round 21. The RTL was frozen at commit
+The tile's `levels` check passes on the signed-off tile. The RTL was frozen at commit
 5d98df5 and has changed since only as the specification's RTL freeze
 section lists, each change with its reason (commits cf66208, 463ee59,
 0767181 and 47de206, each with bench, coverage and mutants passing).
@@ -98,9 +97,9 @@ its figure. In short:
   hold met everywhere, 83 pins over the slew limit (0.708 ns at most),
   setup -80.1 ps at SS through the ECO's new buffer `wire8104`, whose net
   the router took 335.8 um for a span of about 154 um, -56.5 ps in capture
-  from `rst_n` to `ev_ready`, 103 router violations (49 of them shorts
-  with the obstructions of `u_tile_0` and `u_tile_4` at x = 131 um, on
-  nets of new buffers in the channel) and 9 LVS shorts. The ECO judged
+  from `rst_n` to `ev_ready`, 103 router violations (25 of them at the
+  obstructions of `u_tile_0` and `u_tile_4` at x = 131 um, on nets from
+  buffers in the channel, four of them new) and 9 LVS shorts. The ECO judged
   the nets it changed on placement estimates only.
 - Round 17m (`runs/top_route_12.rst`), the best routed top before the ECO: its misses
   are setup in capture from `rst_n` to `ev_ready` (-40.0 ps), hold at FF
