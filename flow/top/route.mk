@@ -15,7 +15,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(ADT_ROOT)/flow/scripts/top_grt_layers.tcl
 # 10% most critical nets, the same database routed to -453 ps setup and
 # -59 ps hold, with an overflow of 420 against 442. Clock nets of the spine
 # still go round the congestion (in round 5 one ran along the die's south
-# margin), which the hold repair after the tree does not see.
+# margin), which the hold repair after the tree does not see, so the
+# trunk's own nets are routed alone first (top_grt_trunk.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose \
                            -critical_nets_percentage 10 -resistance_aware
 export PRE_DETAIL_ROUTE_TCL = $(ADT_ROOT)/flow/scripts/top_drt_layers.tcl

@@ -113,12 +113,17 @@ top-cts: top-place
 # routed the spine's clock net down to the south edge and back, which cost
 # about 110 ps of skew at FF between the spine's halves and hundreds of
 # hold misses, and a detailed route of more than two hours followed it.
+# The trunk's nets are therefore routed alone first, in a session of their
+# own (flow/scripts/top_grt_trunk.tcl), and the full route takes their
+# routes from there.
 # The flow's run target loses the script's exit status, so the stage checks
 # that the database was written.
 top-grt: top-cts
 	$(call top_stage,grt,$(TOP_STAMPS)/cts.sha flow/top/route.mk flow/scripts/top_grt.tcl flow/scripts/top_place_check.tcl \
-		flow/scripts/top_grt_layers.tcl scripts/check_clock_trunk.py,5_1_grt.odb 5_1_grt.sdc route.guide) \
-		bash -c '$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt && \
+		flow/scripts/top_grt_layers.tcl flow/scripts/top_grt_trunk.tcl scripts/check_clock_trunk.py,5_1_grt.odb 5_1_grt.sdc route.guide) \
+		bash -c '$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt_trunk.tcl RUN_LOG_NAME_STEM=5_1_grt_trunk && \
+			test -s $(TOP_RESULTS)/5_1_grt_trunk.segs && \
+			$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt.tcl RUN_LOG_NAME_STEM=5_1_grt && \
 			test -s $(TOP_RESULTS)/5_1_grt.odb && \
 			openroad -no_init -exit -python scripts/check_clock_trunk.py --odb $(TOP_RESULTS)/5_1_grt.odb \
 				--guides $(TOP_RESULTS)/route.guide'
