@@ -370,9 +370,14 @@ the last column.
      - The margin is taken out (commit 09287ce). The global route stops the
        build when a clock trunk net's guides stray more than 20 um from its
        pins (``scripts/check_clock_trunk.py``, commit f0ee9ee), before a
-       detailed route of two hours.
-     - The check fails on round 18's global route (75.3 um) and passes on
-       round 17's (14.9 um), round 18b's (4.7 um) and round 19's (4.7 um).
+       detailed route of two hours. The trunk's four nets are routed alone
+       first and keep those routes (``flow/scripts/top_grt_trunk.tcl``,
+       commit c1483cc), since the detour came back in round 22's first
+       route, before any repair.
+     - The check fails on round 18's global route (75.3 um) and on round
+       22's full route (75.3 um), and passes on round 17's (14.9 um), round
+       18b's (4.7 um), round 19's (4.7 um) and round 22's with the trunk
+       routed alone (0.5 um, ``runs/top_route_14.rst``).
        Round 19, without the margin, routed with hold misses at FF of 7.5
        ps (func) and 17.9 ps (shift) against round 18's 81.2 ps
        (``runs/top_route_11.rst``). Open: its clock port skew (84.5 ps, 2

@@ -364,3 +364,23 @@ Each run's record is beside this file.
      - as round 17 (6)
      - 103 router violations (round 17m: 257); sign-off: SIGNOFF OPEN, 21 passed, every miss pending; 85 shorts in the routing report, 9 LVS shorts, 83 slew pins over (0.708 ns); power 55.92 mW, IR 1.86% VDD, 1.99% VSS (estimates)
      - 5,210.5 (sign-off)
+   * - top_route_14 (round 22, tile)
+     - 65fbf6d
+     - adt_tile
+     - synthesis to GDS and views of the RTL of 65fbf6d, full sign-off
+     - +33.6 (sign-off)
+     - 0 (sign-off)
+     - +6.9 (sign-off)
+     - none
+     - SIGNOFF PASS adt_tile, 27 passed; IR 0.19% VDD, 0.20% VSS; mutants 27 of 30 and 18 of 20
+     - 4,049.8 (sign-off)
+   * - top_route_14 (round 22, top)
+     - 65fbf6d, c1483cc
+     - adt_top
+     - synthesis to global route with the trunk routed alone, detailed route (eight iterations), continued route (eight more)
+     - met (global route, the flow's estimate)
+     - not read
+     - -12.2 (global route, the flow's estimate)
+     - 17 after the first route, 16 after the repair
+     - clock trunk check passes (0.5 um); 317 router violations after eight iterations; the continued route left 415 and is not used; no ECO, final step or sign-off yet
+     - not read

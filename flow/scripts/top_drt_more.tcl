@@ -22,11 +22,14 @@ set_propagated_clock [all_clocks]
 # iteration (DRT-1231) on the scan enable pin of a flop in the event port
 # whose net was routed, as the buffer ECO's route did on round 15; the
 # shared retry frees the nets of such pins and routes again.
+# With no iterations the routed database passes on unchanged.
 source [file join [file dirname [info script]] top_drt_retry.tcl]
-top_detailed_route_retry "top detailed route, continued" $::env(LOG_DIR)/5_2_route_more.log \
-  -output_drc $::env(REPORTS_DIR)/5_2_route_more_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_more.log \
-  -droute_end_iter $::env(TOP_DRT_MORE_ITER) -verbose 1 -drc_report_iter_step 4
+if {$::env(TOP_DRT_MORE_ITER) > 0} {
+  top_detailed_route_retry "top detailed route, continued" $::env(LOG_DIR)/5_2_route_more.log \
+    -output_drc $::env(REPORTS_DIR)/5_2_route_more_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_more.log \
+    -droute_end_iter $::env(TOP_DRT_MORE_ITER) -verbose 1 -drc_report_iter_step 4
+}
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_more_antennas.log
 if { ![design_is_routed] } {
