@@ -139,7 +139,9 @@ top-route: top-grt
 # The detailed route goes on from the routed database in a stage of its own
 # (flow/scripts/top_drt_more.tcl), for TOP_DRT_MORE_ITER iterations, so
 # that the first eight iterations are kept when the continuation changes.
-TOP_DRT_MORE_ITER ?= 16
+# The default, 0, passes the routed database on unchanged: on round 22 the
+# continuation ended with more violations than it started from.
+TOP_DRT_MORE_ITER ?= 0
 top-route-more: top-route
 	scripts/stage.py --stamp $(TOP_STAMPS)/route_more.sha --words "$(TOP_DONT_USE)" $(TOP_CORES) \
 		$(TOP_ROUTE_CORES) $(TOP_DRT_MORE_ITER) \

@@ -180,7 +180,7 @@ Other targets:
 | `make tile-place`, `make top-place` | each level through placement (the top's with its scan chains stitched) |
 | `make tile-final`, `make tile-views` | the routed tile and GDS, then its LEF, Liberty at SS, TT and FF (one corner a session) and chain file |
 | `make top-cts`, `make top-grt` | the top's clock tree, and its global route with repair: the clock trunk's nets are routed alone first and keep those routes, and the stage stops if a trunk net's guides stray more than 20 um |
-| `make top-route`, `make top-route-more` | detailed route (eight iterations), and the route continued from the routed database (`TOP_DRT_MORE_ITER`, 16 by default; 0 passes the routed database on, as round 22 does) |
+| `make top-route`, `make top-route-more` | detailed route (eight iterations), and the route continued from the routed database (`TOP_DRT_MORE_ITER` iterations; the default, 0, passes the routed database on) |
 | `make top-fill`, `make top-eco` | filler cells, and the timing ECO on the routed database: `TOP_ECO=vt` (default) swaps threshold flavours from a SPEF extracted in a session of its own, so nothing is routed again; `TOP_ECO=buffer` first repairs slew, the worst setup endpoint and hold by buffering and routes the touched nets again; `TOP_ECO=repair` is its older form; `TOP_ECO=none` passes the database on |
 | `make top-final`, `make top-views` | final report and GDS with the tile's GDS copied in, then the top's LEF, Liberty at SS and FF, chain file and BIST SVF |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each, and the own checks |
