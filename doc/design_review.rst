@@ -382,7 +382,9 @@ the last column.
        ps (func) and 17.9 ps (shift) against round 18's 81.2 ps
        (``runs/top_route_11.rst``). Open: its clock port skew (84.5 ps, 2
        registers) and clock slew at TT (67.8 ps, a delay buffer of the tree
-       driving 17 flops over 65 um) fail.
+       driving 17 flops over 65 um) fail. Round 22's sign-off passes
+       its clocks check, clock port skew among them (34 ps,
+       ``runs/top_route_14.rst``).
    * - S18
      - Most of the spine's router violations stand at the via stacks that
        each M7 strap drops onto every rail there, a 0.51 um bar on M3 and
@@ -398,7 +400,11 @@ the last column.
        its own (``flow/scripts/top_drt_more.tcl``, commits 45f720d and
        b033350), since the router's count was still falling when it
        stopped after eight iterations.
-     - Open. The continued route, 15 more iterations on round 17's routed
+     - Open. Round 22 (``runs/top_route_14.rst``) left 317 router
+       violations after eight iterations, 152 in the spine, about 100 of
+       them at x = 320 to 340 um; its continued route left 415 and is not
+       used. Its sign-off finds 116 routing shorts, 28 LVS shorts and 7 DRC
+       markers, these at x = 335 to 339 um. The continued route, 15 more iterations on round 17's routed
        database (round 17m, ``runs/top_route_12.rst``), took the router's
        count from 390 to 257 (330 to 201 in the spine), sign-off's routing
        shorts from 170 to 35 and its LVS shorts from 44 to 4, and sign-off's
@@ -427,7 +433,11 @@ the last column.
        of uncertainty in place of 8 ps, so that the flow's repair leaves
        about 35 ps there (commit 45f720d); sign-off's modes and the timing
        view keep 8 ps.
-     - Open: round 20 is built on it, with hold +0.9 ps at global route in
+     - Open. Round 22's sign-off reads hold -11.7 ps at FF on 8
+       endpoints in every mode, worst into ``scan_lockup_10_0``, and flat
+       timing -31.2 ps at FF in shift from ``scan_en``
+       (``runs/top_route_14.rst``); whether the held write data's paths
+       are among the 8 endpoints was not read. Round 20 is built on it, with hold +0.9 ps at global route in
        the flow's view; it was not routed to its end
        (``runs/top_route_12.rst``). The buffer ECO, which reads the same
        constraints, put 257 hold buffers on round 17m's routed database,
@@ -452,8 +462,11 @@ the last column.
        synthesized RTL: pass; 260 faults on the RTL before the change, and
        a fail on a register file with the strobe's reset term put back
        (``make reset-paths-fault``). Zero-delay simulation cannot show the
-       race itself, and no bench run does. The layout of this RTL is in
-       ``runs/top_route_14.rst``.
+       race itself, and no bench run does. Round 22 lays this RTL out
+       (``runs/top_route_14.rst``); the top's sign-off on it proves the
+       final netlist equal to the RTL, with ``scan_en`` and ``test_mode`` at 0,
+       in every item but the tiles' 64 scan inputs (the 'tool:' rows), and
+       its gate-level bench runs pass.
    * - S21
      - A BIST run ends with the weight SRAM failing (status 0x13), and
        ``rst_n`` falls so that the first ``clk`` edge of the reset meets the

@@ -382,5 +382,15 @@ Each run's record is beside this file.
      - not read
      - -12.2 (global route, the flow's estimate)
      - 17 after the first route, 16 after the repair
-     - clock trunk check passes (0.5 um); 317 router violations after eight iterations; the continued route left 415 and is not used; no ECO, final step or sign-off yet
+     - clock trunk check passes (0.5 um); 317 router violations after eight iterations; the continued route left 415 and is not used
      - not read
+   * - top_route_14 (round 22, final)
+     - 30ee304
+     - both
+     - both levels rebuilt from an empty build folder (the same figures), fill, threshold ECO, final step, views, sign-off of each level, own checks
+     - +2.8 (sign-off)
+     - 0 (sign-off)
+     - -11.7 (sign-off, 8 endpoints); flat -29.5, -31.2 in shift
+     - 16 (global route)
+     - 317 router violations; sign-off: SIGNOFF OPEN adt_top, every miss pending; 116 routing shorts, 28 LVS shorts, 7 DRC markers, 132 slew pins over (0.634 ns), IR 2.14% VDD (estimate); SIGNOFF PASS adt_tile
+     - 5,161.8 (sign-off)

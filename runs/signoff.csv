@@ -13,19 +13,19 @@ adt_tile,setup_slack_ns,0.033622
 adt_tile,synth_cells,25297
 adt_tile,timed_endpoints,24456
 adt_tile,wire_length_um,112902
-adt_top,bench_bist_cycles,6611
+adt_top,bench_bist_cycles,6631
 adt_top,bench_frame_cycles,212
 adt_top,bench_latency_cycles,539
-adt_top,cell_area_um2,5210.47
+adt_top,cell_area_um2,5161.77
 adt_top,core_area_um2,79379.8
 adt_top,die_area_um2,80926.4
-adt_top,excepted_endpoints,2599
+adt_top,excepted_endpoints,1609
 adt_top,exceptions,62
-adt_top,hold_slack_ns,3.3e-05
+adt_top,hold_slack_ns,-0.011749
 adt_top,max_delays_ns,58.941
 adt_top,period_ns,0.941
-adt_top,power_mw,55.9158
-adt_top,setup_slack_ns,-0.080128
-adt_top,synth_cells,23265
-adt_top,timed_endpoints,61915
-adt_top,wire_length_um,490357
+adt_top,power_mw,56.0373
+adt_top,setup_slack_ns,0.002819
+adt_top,synth_cells,23298
+adt_top,timed_endpoints,61965
+adt_top,wire_length_um,482535

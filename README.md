@@ -13,49 +13,49 @@ IEEE 1149.1 TAP.
 
 ## Status
 
-The design is **not signed off**. Every figure below is of the RTL of
-commit 65fbf6d, which takes the asynchronously asserted core reset out of
-every strobe, clock-gate enable and SRAM control and keeps the BIST status
-through a core reset (design review S20 and S21), unless it names an
-earlier round. Round 22 (`runs/top_route_14.rst`) built both levels from
-that RTL.
+The design is **not signed off**. Every figure below is of round 22
+(`runs/top_route_14.rst`): both levels built from the RTL of commit
+65fbf6d, which takes the asynchronously asserted core reset out of every
+strobe, clock-gate enable and SRAM control and keeps the BIST status
+through a core reset (design review S20 and S21), with the flow of commit
+30ee304. Its final top database is the one to be handed off.
 
 - The tile is signed off: `SIGNOFF PASS adt_tile`, 27 checks passed,
   setup +33.6 ps at SS and hold +6.9 ps, IR drop 0.20%.
-- The top is not yet signed off from this RTL. Its global route keeps the clock
-  trunk on course, and its detailed route left 317 router violations
-  after eight iterations; the fill, the ECO, the final step and the
-  sign-off of round 22 are still to run. The last top with a full
-  sign-off is round 21 (`runs/top_route_13.rst`, the RTL before
-  65fbf6d): `SIGNOFF OPEN adt_top`, 21 passed, every miss on the
-  pending list.
-- Rounds 5 to 21 (`runs/top_route_02.rst` to `runs/top_route_13.rst`) are
-  of the RTL before 65fbf6d and are kept as records only.
+- The top is not: its sign-off run read `SIGNOFF FAIL adt_top`, 19
+  checks passed, ir and drc failing off the pending list, which now lists
+  them; a run with that list has not yet finished. Setup is met in
+  every mode; hold misses by 11.7 ps at FF on 8 endpoints, 132 pins
+  exceed the slew limit, the router left 317 violations (28 LVS shorts,
+  7 DRC markers), and the static drop on VDD is 2.14% against 2%. Every
+  miss is a row of `signoff/pending` with its figure.
+- The own checks pass but for flat timing, which misses hold by 31.2 ps
+  at FF.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| frame, cycles per batch of eight | at most 212 | 212 | bench, `workload` run, commit 9a617ad |
-| latency, identical for every event | at most 560 | 539 | bench, every run, commit 9a617ad |
-| BIST through the TAP | at most 30,000 cycles | 6,631 | bench, `bist` run, commit 9a617ad |
-| line and branch coverage | 90% | top 100%, 100%; tile 100%, 100% | `signoff run`, coverage, commit 9a617ad; round 22's tile sign-off |
-| mutants caught | 26 of 30, 14 of 20 | top 28 of 30, 20 of 20 (commit 65fbf6d, before the spy test that catches survivor 15); tile 27 of 30, 18 of 20 | `signoff run`, mutants; round 22's tile sign-off |
+| frame, cycles per batch of eight | at most 212 | 212 | bench, `workload` run, round 22's top sign-off |
+| latency, identical for every event | at most 560 | 539 | bench, every run, round 22's top sign-off |
+| BIST through the TAP | at most 30,000 cycles | 6,631 | bench, `bist` run, round 22's top sign-off |
+| line and branch coverage | 90% | top 100%, 100%; tile 100%, 100% | round 22's sign-off of each level |
+| mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; tile 27 of 30, 18 of 20 | round 22's sign-off of each level |
 | tile setup and hold, every mode | 0 ps or better | +33.6 ps (SS), +6.9 ps | round 22's tile sign-off |
 | tile IR drop | 0.4% | 0.20% (VSS), 0.19% (VDD) | round 22's tile sign-off |
 | tile DRC, LVS | no class beyond a stock block's, clean | pass, pass | round 22's tile sign-off |
 | tile cells | about 24,000 (limit 72,000) | 25,297 synthesized | round 22's tile sign-off |
 | tile utilization at floorplan | 58% of the L | 58.0% | `runs/tile_place_01.rst` |
-| SLVT share | at most 35% a level | round 22 not measured; round 21: top 18.8% of its own cells, 14.5% with the tiles | `scripts/check_slvt.py`, `runs/top_route_13.rst` |
-| whole design | about 205,000 instances | round 22 not measured; round 21 as round 17 (265,774 standard cells and 3 SRAMs) | `scripts/check_slvt.py`, `runs/top_route_13.rst` |
-| tile scan chains | 8, within one flop | round 17's tile: 498 and 499, shift simulation passes; not yet run on round 22's tile | `scripts/scan_shift.py`, `runs/top_route_13.rst` |
-| top scan chains | 32, within 1% | round 21: 1,191 to 1,193 flops (0.17%), shift simulation passes; round 22 not yet run | `scripts/scan_shift.py`, `runs/top_route_13.rst` |
-| top cells of its own | 23,000 planned (limit 39,000) | round 22 not read; round 21 23,265 synthesized | `runs/top_route_14.rst`, `runs/top_route_13.rst` |
-| top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `scripts/check_top_floorplan.py`, round 21 |
-| top setup and hold, every mode | 0 ps or better | round 22 at global route, the flow's view: setup met, hold -12.2 ps; round 21 sign-off: setup -80.1 ps (SS), -56.5 ps in capture, hold met | `runs/top_route_14.rst`, `runs/top_route_13.rst` |
-| top routing | no violation | round 22: global route 16 overflow, 317 router violations after eight iterations; round 21 sign-off: 103 router violations, 85 routing shorts, 9 LVS shorts | `runs/top_route_14.rst`, `runs/top_route_13.rst` |
-| top IR drop | 2.0% | round 21: 1.86% (VDD), 1.99% (VSS) (estimates); round 22 not yet run | `runs/top_route_14.rst`, `runs/top_route_13.rst` |
-| top spine cuts | within the track budget | round 21: 441, 419, 411 and 249 nets against 583; round 22 not yet run | `scripts/check_spine_cuts.py`, `runs/top_route_13.rst` |
+| SLVT share | at most 35% a level | tile 13.9%, top 18.9% of its own cells, 14.5% with the tiles | `scripts/check_slvt.py`, round 22 |
+| whole design | about 205,000 instances | 265,386 standard cells and 3 SRAMs, no fillers, taps or decaps; 213,651 cells in the sign-off's count of all levels | `scripts/check_slvt.py` and the top's sign-off, round 22 |
+| tile scan chains | 8, within one flop | 498 and 499, shift simulation passes | `scripts/scan_shift.py`, round 22 |
+| top scan chains | 32, within 1% | 1,191 to 1,193 flops (0.17%), shift simulation passes | `scripts/scan_shift.py`, round 22 |
+| top cells of its own | 23,000 planned (limit 39,000) | 23,298 synthesized, 32,738 placed | round 22's top sign-off |
+| top floorplan (fences, channels, L) | every fenced cell in its pocket, channels at most 10 um | pass, channels 5.346 um | `scripts/check_top_floorplan.py`, round 22 |
+| top setup and hold, every mode | 0 ps or better | setup +2.8 ps (SS); hold -11.7 ps (FF, 8 endpoints, every mode); flat: hold -29.5 ps (FF), -31.2 ps in shift | round 22's top sign-off, `scripts/flat_timing.py` |
+| top routing | no violation | global route 16 overflow (M6); 317 router violations after eight iterations; sign-off: 116 routing shorts, 28 LVS shorts, 7 DRC markers in two rules | round 22's top sign-off |
+| top IR drop | 2.0% | 2.14% (VDD), 1.81% (VSS) (estimates) | round 22's top sign-off |
+| top spine cuts | within the track budget | 234, 428, 420 and 414 nets against 583 | `scripts/check_spine_cuts.py`, round 22 |
 
 The tile's Liberty views and the top's figures rest on the SRAMs' typical
 views and abstract models, so the top's timing, power and IR drop are
@@ -63,39 +63,43 @@ estimates.
 
 ## Open items
 
-Every miss of the top's sign-off run is a row of `signoff/pending`, with
+Every miss of round 22's top sign-off is a row of `signoff/pending`, with
 its figure. In short:
 
-- Round 22's top has no sign-off yet. Its routed database has 317
-  router violations, 152 in the spine (about 100 of them at x = 320 to
-  340 um, as in every round since 17) and 98 at the spine's edge of P3
-  at x = 400 to 420 um on the spy buffer wrapper's nets, a group that no
-  earlier round had. The continued route left 415, so it is not used.
-  The global route no longer repairs hold (the tree step and the ECO do),
-  and whether the threshold ECO alone meets hold is open.
-- Round 21 (`runs/top_route_13.rst`, RTL before 65fbf6d) is the last
-  top with a full sign-off: setup -80.1 ps at SS through an ECO buffer
-  whose net detours, -56.5 ps in capture from `rst_n` to `ev_ready`, 83
-  pins over the slew limit, 85 routing shorts and 9 LVS shorts. These
-  are the rows of `signoff/pending`.
+- Hold at FF: -11.7 ps on 8 endpoints in every mode, worst into the
+  lockup latch `scan_lockup_10_0`. The global route repairs setup only,
+  and the threshold ECO's hold swaps stopped at -19.4 ps in the flow's
+  view. Flat timing misses by 29.5 ps at FF into `scan_lockup_8_1`, a
+  path that sign-off with the tile's views does not see, and by 31.2 ps
+  in shift from `scan_en`.
+- Routing: 317 router violations after eight detailed-route iterations,
+  152 in the spine (about 100 at x = 320 to 340 um, as in every round
+  since 17) and 98 at the spine's edge of P3 at x = 400 to 420 um on the
+  spy buffer wrapper's nets, whose cause was not traced. The continued
+  route left 415 and is not used. Sign-off counts 116 routing shorts, 28
+  LVS shorts (VDD and VSS among them) and 7 DRC markers (M4 and V4
+  spacing) at them.
+- 132 pins over the slew limit at SS (0.634 ns at most), on the columns'
+  broadcast nets.
+- Static drop on VDD 2.14% against 2% at a hold buffer in the spine (an
+  estimate; round 21 read 1.86%); the cause was not traced.
 
 - `signoff` cannot serve the L-shaped tile in two checks (placement
   padding and macro overlap compare the tile's bounding box), and cannot
   take the tiles' scan inputs under `[[inserted]]`, so equiv and rtl fail
   their `macros` item on those 64 pins. These rows start with 'tool:'.
   `scripts/check_l_overlap.py` stands in for the first two and the scan
-  shift simulation for the scan pins. Every other item of equiv and rtl is
-  judged by the command, and has not yet been judged on a netlist of the
-  RTL of 65fbf6d.
+  shift simulation for the scan pins. The other five items of equiv and
+  rtl (ports, outputs, and the registers' next states, clocks and
+  resets) pass on round 22's final netlist.
 - `signoff` does not judge reset-domain crossings. `scripts/check_reset_paths.py`
   stands in for the rule that no strobe, clock-gate enable, SRAM control or
   register without reset takes the asynchronously asserted core reset
   through logic. It reads the RTL, not the netlist.
-- Two top mutants survived the draw on the RTL of 65fbf6d. Survivor 15
-  (the spy buffer's grant ignoring `result_en`) is caught by the bench's
-  spy read under traffic, added after that draw (commit 9a617ad); the
-  mutants check has not been run again since. Survivor 24
-  (`u_test_reset`'s `test_mode` stuck at 1) can show only when a BIST run
+- One top mutant survives round 22's draw (29 of 30 and 20 of 20 caught):
+  24 (`rtl/common/adt_reset_sync.sv` line 23, `test_mode` stuck at 1 in
+  the condition that feeds `u_control.u_test_reset`'s synchronized reset)
+  can show only when a BIST run
   ends within two `clk` cycles after `trst_n` rises, and no port tells
   the end of a run to the cycle, so no bench catches it. This rests on
   reasoning and was not proved formally.
@@ -122,7 +126,9 @@ its figure. In short:
   `collect_valid[3]` inverted) cannot reach an output: a slot's valid bit
   is read only at frame cycle 102 + s, after a frame end has reloaded the
   register. This rests on reasoning and probe simulations, not a proof.
-- `make signoff` from a clean checkout has not been run end to end.
+- `make signoff` was not run as one command. Round 22 ran its steps one
+  by one from an empty build folder: `make tile-views`, `make top-views`,
+  `signoff run` at each level and the own checks (`runs/top_route_14.rst`).
 
 ## Own checks
 
@@ -133,15 +139,15 @@ to fail once on a bad input.
 |---|---|---|
 | no strobe, clock-gate enable, SRAM control or register without reset takes the core reset through logic | `scripts/check_reset_paths.py` (Yosys), `make reset-paths`, CI | pass on the RTL of 65fbf6d; 260 faults on the RTL before it, and a fail on a register file with the strobe's reset term put back (`make reset-paths-fault`, CI) |
 | `ev_ready` low in the cycle after any edge that finds the core reset asserted (the reason for its false path) | `tests/formal/ev_ready_reset.sby` (SymbiYosys, k-induction), CI | pass; fails on a ready register that ignores the reset |
-| scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | tile: pass on round 17's tile, 498 and 499, spread 0.20%; top: pass on round 21's routed netlist, 1,191 to 1,193, spread 0.17%; not yet run on round 22 |
-| no control output unknown after reset | `scripts/four_state.py` (Icarus) | tile and top: pass on round 17m's routed netlists; not yet run on round 22 |
-| flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | fail on round 21: setup -80.1 ps (SS), hold -8.6 ps (FF) into `scan_lockup_8_1`, -20.9 ps (FF, shift) from `scan_en`; not yet run on round 22 |
-| SLVT share a level | `scripts/check_slvt.py` | pass on round 21: tile 13.9%, top 18.8% of its own cells, 14.5% with the tiles |
-| tile utilization, keep-outs, pins, layers, chains, supplies | `scripts/check_floorplan.tcl`, CI | pass |
-| top fences, channels, pockets, SRAM orientation, pins | `scripts/check_top_floorplan.py` | pass on the placed top, channels 5.346 um |
-| no top instance on a tile's L | `scripts/check_l_overlap.py` | pass on round 21's final database (0 faults) |
-| track use at each spine cut, routed | `scripts/check_spine_cuts.py` | pass on round 21: 441 nets at P1 at most, budget 583 |
-| clock trunk nets' global-route guides within 20 um of their pins, before the detailed route | `scripts/check_clock_trunk.py`, in `make top-grt` | pass on round 22 (0.5 um, `runs/top_route_14.rst`); failed on round 18 and on round 22's first route before the trunk was routed alone (`clk_spine` 75.3 um outside) |
+| scan shift through every chain, lengths and spread | `scripts/scan_shift.py` (Verilator) | pass on round 22: tile 498 and 499, spread 0.20%; top 1,191 to 1,193, spread 0.17% |
+| no control output unknown after reset | `scripts/four_state.py` (Icarus) | pass on round 22's final netlists, tile and top |
+| flat timing across both levels, each tile copy with its SPEF | `scripts/flat_timing.py`, `flat_timing.tcl` (sta) | fail on round 22: setup met (+2.8 ps, SS); hold -29.5 ps (FF) into `scan_lockup_8_1`, -31.2 ps (FF, shift) from `scan_en`, -14.6 ps (SS) from `scan_in[30]` |
+| SLVT share a level | `scripts/check_slvt.py` | pass on round 22: tile 13.9%, top 18.9% of its own cells, 14.5% with the tiles |
+| tile utilization, keep-outs, pins, layers, chains, supplies | `scripts/check_floorplan.tcl`, CI | pass, also on round 22's final tile |
+| top fences, channels, pockets, SRAM orientation, pins | `scripts/check_top_floorplan.py` | pass on round 22's placed top, channels 5.346 um |
+| no top instance on a tile's L | `scripts/check_l_overlap.py` | pass on round 22's final database (0 faults) |
+| track use at each spine cut, routed | `scripts/check_spine_cuts.py` | pass on round 22: 428 nets at P1 at most, budget 583 |
+| clock trunk nets' global-route guides within 20 um of their pins, before the detailed route | `scripts/check_clock_trunk.py`, in `make top-grt` | pass on round 22 (0.5 um); fails on a route in which `clk_spine` detours (75.3 um outside, `runs/top_route_14.rst`) |
 | bump feed points equal their generator's output | `scripts/bump_sources.py --check`, CI | pass |
 
 BIST through the TAP on the final netlist is the `bist` run of the bench,
@@ -199,6 +205,13 @@ on the routed tile, tried once by hand on round 15's tile at commit
 `scripts/congestion_summary.py` and `flow/scripts/top_gds_picture.py`,
 which the run records use to sum the router's markers and the congestion
 report by region and to draw the GDS.
+
+Ways of the build that round 22 does not take stay selectable and run
+only when asked for: the buffer ECO (`TOP_ECO=buffer`,
+`flow/scripts/top_eco_buffer.tcl`), last run on round 21 at commit
+fbc4f46 (`runs/top_route_13.rst`), its older form `TOP_ECO=repair`, and
+the continued detailed route (`TOP_DRT_MORE_ITER` above 0), last run on
+round 22 with the flow of commit c1483cc (`runs/top_route_14.rst`).
 
 ## Layout of the repository
 
