@@ -392,5 +392,5 @@ Each run's record is beside this file.
      - 0 (sign-off)
      - -11.7 (sign-off, 8 endpoints); flat -29.5, -31.2 in shift
      - 16 (global route)
-     - 317 router violations; sign-off: SIGNOFF OPEN adt_top, every miss pending; 116 routing shorts, 28 LVS shorts, 7 DRC markers, 132 slew pins over (0.634 ns), IR 2.14% VDD (estimate); SIGNOFF PASS adt_tile
+     - 317 router violations; sign-off: SIGNOFF OPEN adt_top, 20 passed, every miss pending; 116 routing shorts, 28 LVS shorts, 7 DRC markers, 132 slew pins over (0.634 ns), IR 2.14% VDD (estimate); SIGNOFF PASS adt_tile
      - 5,161.8 (sign-off)

@@ -1,5 +1,5 @@
 Top route 14: the core reset RTL laid out, and the clock trunk routed alone (round 22)
-=====================================================================================
+======================================================================================
 
 Round 22 builds both levels from the RTL of commit 65fbf6d, which takes
 the asynchronously asserted core reset out of every strobe, clock-gate
@@ -144,7 +144,7 @@ the end of each iteration were again::
 
     21267 6605 5954 1444 807 519 418 347 317
 
-The tile took 48 min from synthesis to its views, and the top 1 h 22 min
+The tile took 48 min from synthesis to its views, and the top 1 h 24 min
 from synthesis to the end of the detailed route. The runs below start
 from this build.
 
@@ -171,15 +171,16 @@ view with extracted parasitics::
     top eco vt: wires unchanged (4576792 words of encoding)
 
 The hold swaps stopped at -19.4 ps: their fifth round swapped none of
-the 352 cells on the 79 paths still failing. The final step's report (``6_finish.rpt``) reads setup +2.82 ps
-and, at FF, hold -14.73 ps into the lockup latch ``scan_lockup_15_1``.
-The extraction and the ECO took 6 min, the final step and the views 5 min more.
+the 352 cells on the 79 paths still failing. The final step's report
+(``6_finish.rpt``) reads setup +2.82 ps and, at FF, hold -14.73 ps into
+the lockup latch ``scan_lockup_15_1``. The extraction and the ECO took 6
+min, the final step and the views 5 min more.
 
 The top's sign-off
 ------------------
 
 ``signoff run signoff/adt_top.toml -j 8 --record`` on round 22's final
-database, signoff 1.6d, 27 min, with the pending list of round 21::
+database, signoff 1.6d, 28 min, with the pending list of round 21::
 
     OPEN  placement    3 of 4 items passed
     OPEN  electrical   13 of 25 items passed
@@ -244,8 +245,15 @@ row narrowed to the items that fail (``slack:hold/*``,
 new rows for ``ir:drop/VDD`` and the two DRC rules. The sign-off run
 again with that list (``--out build/signoff/adt_top_open``)::
 
-    (not yet finished when this record was written)
+    OPEN  ir           1 of 2 items passed
+    OPEN  drc          3 of 5 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF OPEN adt_top (not signed off): 20 passed; open: equiv, rtl,
+    placement, macros, routing, ir, drc, lvs, slack, electrical; not
+    applicable: frozen, antenna, rebuilt, faults
 
+with the same figures as the first run (29 min). Its record check
+compared them with ``runs/signoff.csv`` as the first run wrote it.
 
 Own checks on round 22
 ----------------------

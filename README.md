@@ -22,13 +22,12 @@ through a core reset (design review S20 and S21), with the flow of commit
 
 - The tile is signed off: `SIGNOFF PASS adt_tile`, 27 checks passed,
   setup +33.6 ps at SS and hold +6.9 ps, IR drop 0.20%.
-- The top is not: its sign-off run read `SIGNOFF FAIL adt_top`, 19
-  checks passed, ir and drc failing off the pending list, which now lists
-  them; a run with that list has not yet finished. Setup is met in
-  every mode; hold misses by 11.7 ps at FF on 8 endpoints, 132 pins
+- The top is not: `SIGNOFF OPEN adt_top`, 20 checks passed. Setup is met
+  in every mode; hold misses by 11.7 ps at FF on 8 endpoints, 132 pins
   exceed the slew limit, the router left 317 violations (28 LVS shorts,
   7 DRC markers), and the static drop on VDD is 2.14% against 2%. Every
-  miss is a row of `signoff/pending` with its figure.
+  miss is a row of `signoff/pending` with its figure. Equivalence to the
+  RTL passes every item but the tiles' 64 scan inputs (a 'tool:' row).
 - The own checks pass but for flat timing, which misses hold by 31.2 ps
   at FF.
 
@@ -82,7 +81,7 @@ its figure. In short:
 - 132 pins over the slew limit at SS (0.634 ns at most), on the columns'
   broadcast nets.
 - Static drop on VDD 2.14% against 2% at a hold buffer in the spine (an
-  estimate; round 21 read 1.86%); the cause was not traced.
+  estimate); the cause was not traced.
 
 - `signoff` cannot serve the L-shaped tile in two checks (placement
   padding and macro overlap compare the tile's bounding box), and cannot
