@@ -404,8 +404,8 @@ the last column.
        violations after eight iterations, 152 in the spine, about 100 of
        them at x = 320 to 340 um; its continued route left 415 and is not
        used. Its sign-off finds 116 routing shorts, 28 LVS shorts and 7 DRC
-       markers, these at x = 335 to 339 um. The continued route, 15 more iterations on round 17's routed
-       database (round 17m, ``runs/top_route_12.rst``), took the router's
+       markers, these at x = 335 to 339 um. The continued route, 15 more
+       iterations on round 17's routed database (round 17m, ``runs/top_route_12.rst``), took the router's
        count from 390 to 257 (330 to 201 in the spine), sign-off's routing
        shorts from 170 to 35 and its LVS shorts from 44 to 4, and sign-off's
        DRC check passes on it; the field at x = 320 to 340 um kept 77 of
@@ -437,8 +437,8 @@ the last column.
        endpoints in every mode, worst into ``scan_lockup_10_0``, and flat
        timing -31.2 ps at FF in shift from ``scan_en``
        (``runs/top_route_14.rst``); whether the held write data's paths
-       are among the 8 endpoints was not read. Round 20 is built on it, with hold +0.9 ps at global route in
-       the flow's view; it was not routed to its end
+       are among the 8 endpoints was not read. Round 20 is built on it,
+       with hold +0.9 ps at global route in the flow's view; it was not routed to its end
        (``runs/top_route_12.rst``). The buffer ECO, which reads the same
        constraints, put 257 hold buffers on round 17m's routed database,
        and sign-off then read hold met in every mode and corner (round
@@ -464,8 +464,8 @@ the last column.
        (``make reset-paths-fault``). Zero-delay simulation cannot show the
        race itself, and no bench run does. Round 22 lays this RTL out
        (``runs/top_route_14.rst``); the top's sign-off on it proves the
-       final netlist equal to the RTL, with ``scan_en`` and ``test_mode`` at 0,
-       in every item but the tiles' 64 scan inputs (the 'tool:' rows), and
+       final netlist equal to the RTL, with ``scan_en`` and ``test_mode``
+       at 0, in every item but the tiles' 64 scan inputs (the 'tool:' rows), and
        its gate-level bench runs pass.
    * - S21
      - A BIST run ends with the weight SRAM failing (status 0x13), and

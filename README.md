@@ -14,7 +14,8 @@ IEEE 1149.1 TAP.
 ## Status
 
 The design is **not signed off**. Every figure below is of round 22
-(`runs/top_route_14.rst`): both levels built from the RTL of commit
+(`runs/top_route_14.rst`), unless it names another run: both levels
+built from the RTL of commit
 65fbf6d, which takes the asynchronously asserted core reset out of every
 strobe, clock-gate enable and SRAM control and keeps the BIST status
 through a core reset (design review S20 and S21), with the flow of commit
@@ -98,8 +99,8 @@ its figure. In short:
 - One top mutant survives round 22's draw (29 of 30 and 20 of 20 caught):
   24 (`rtl/common/adt_reset_sync.sv` line 23, `test_mode` stuck at 1 in
   the condition that feeds `u_control.u_test_reset`'s synchronized reset)
-  can show only when a BIST run
-  ends within two `clk` cycles after `trst_n` rises, and no port tells
+  can show only when a BIST run ends within two `clk` cycles after
+  `trst_n` rises, and no port tells
   the end of a run to the cycle, so no bench catches it. This rests on
   reasoning and was not proved formally.
 - Five tile mutants survive (27 of 30 and 18 of 20 caught, round 22's
