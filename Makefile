@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 include flow/tile/tile.mk
 include flow/top/top.mk
 
-.PHONY: all test ci model-check reset-paths reset-paths-fault formal formal-fault bench mutants coverage tile-views-early top-early signoff signoff-tile signoff-top own-checks handoff views clean
+.PHONY: all test ci model-check reset-paths reset-paths-fault formal formal-fault metal-rules-fault bench mutants coverage tile-views-early top-early signoff signoff-tile signoff-top own-checks metal-rules handoff views clean
 
 all: signoff
 
@@ -13,7 +13,7 @@ views: handoff
 # CHECKS ON EVERY LANDING
 test: ci
 
-ci: model-check reset-paths reset-paths-fault formal formal-fault bench coverage mutants tile-check tile-early top-early
+ci: model-check reset-paths reset-paths-fault formal formal-fault metal-rules-fault bench coverage mutants tile-check tile-early top-early
 
 model-check:
 	python3 model/test_adt_model.py
@@ -53,6 +53,13 @@ formal-fault:
 	sed -e 's#^\.\./\.\./rtl/top/adt_event_input.sv#adt_event_input.sv#' -e 's#^\.\./\.\./#$(CURDIR)/#' \
 		tests/formal/ev_ready_reset.sby > $(FORMAL_FAULT)/ev_ready_reset.sby
 	cd $(FORMAL_FAULT) && { sby -f -d run ev_ready_reset.sby; test $$? -eq 2; }
+
+# METAL RULES
+# The own check of M2 to M7 spacing and bends over a whole GDS must pass
+# drawn cases at each rule's limit, fail each case 1 nm inside it with one
+# marker, and stop on a missing GDS or layer.
+metal-rules-fault:
+	python3 tests/metal_rules/test_metal_rules.py build/metal_rules/fault
 
 bench:
 	signoff run signoff/adt_top.toml --only lock,design,bench --out build/ci/top_bench
@@ -116,6 +123,13 @@ own-checks: signoff-top
 		--top adt_top --work build/own_checks/four_state_top
 	openroad -no_init -exit -python scripts/check_spine_cuts.py --odb $(TOP_RESULTS)/6_final.odb \
 		--adjustments "$$(sed -n 's/^set ::top_grt_adjustments {\(.*\)}$$/\1/p' flow/scripts/top_grt_layers.tcl)"
+	$(MAKE) metal-rules
+
+# The ASAP7 design rule manual's spacing and bend rules of M2 to M7 on the
+# whole of each GDS, which the sign-off command's drc reads in windows only.
+metal-rules: tile-views top-views
+	python3 scripts/check_metal_rules.py --gds $(T)/6_final.gds --top adt_tile --work build/own_checks/metal_tile --jobs 8
+	python3 scripts/check_metal_rules.py --gds $(TOP_RESULTS)/6_final.gds --top adt_top --work build/own_checks/metal_top --jobs 8
 
 # HAND-OFF
 # Every view that chip integration takes, gathered in one folder.
