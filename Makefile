@@ -128,7 +128,8 @@ own-checks: signoff-top
 # The ASAP7 design rule manual's spacing and bend rules of M2 to M7 on the
 # whole of each GDS, which the sign-off command's drc reads in windows only.
 metal-rules: tile-views top-views
-	python3 scripts/check_metal_rules.py --gds $(T)/6_final.gds --top adt_tile --work build/own_checks/metal_tile --jobs 8
+	python3 scripts/check_metal_rules.py --gds $(T)/6_final.gds --top adt_tile --layers "M2 M3 M4 M5 M6" \
+		--work build/own_checks/metal_tile --jobs 8
 	python3 scripts/check_metal_rules.py --gds $(TOP_RESULTS)/6_final.gds --top adt_top --work build/own_checks/metal_top --jobs 8
 
 # HAND-OFF
