@@ -394,3 +394,13 @@ Each run's record is beside this file.
      - 16 (global route)
      - 317 router violations; sign-off: SIGNOFF OPEN adt_top, 20 passed, every miss pending; 116 routing shorts, 28 LVS shorts, 7 DRC markers, 132 slew pins over (0.634 ns), IR 2.14% VDD (estimate); SIGNOFF PASS adt_tile
      - 5,161.8 (sign-off)
+   * - metal_rules_01 (round 22)
+     - 30ee304 (layouts), check of this record's commit
+     - both
+     - both levels rebuilt from an empty build folder (317 router violations again), then the own metal rule check over each whole GDS; no sign-off run
+     - not read
+     - not read
+     - not read
+     - not read
+     - own check: top 9,418 markers (9,357 M3 tip-to-side at the supply stacks' landings, 61 at the router's violations), tile 990 (M3 tip-to-side)
+     - not read

@@ -24,8 +24,10 @@ The rules of M4 to M7 that concern tips on adjacent tracks and parallel
 run length (S.3 to S.5), widths, areas, vias, M1 and M8 to M9 are not
 checked here.
 
-Each marker is written to WORK/markers.txt as "RULE x0 y0 x1 y1" in um
-(the box of the two edges, or of the corner). Exit status 0: no marker;
+Each marker is written to WORK/markers.txt as "RULE x0 y0 x1 y1 GAP", the
+box of the two edges (or of the corner) in um and the gap in nm (0 for a
+corner). The summary also counts the gaps under 18 nm, the least spacing
+of M2 and M3 whatever the edges' lengths. Exit status 0: no marker;
 1: markers; 2: the check could not run.
 """
 
@@ -99,15 +101,18 @@ def tip_rules(layer, region):
     classes = edge_classes(region)
     for rule, a, b, distance in TIP_RULES:
         result = pairs(classes[a], classes[b], nm(distance), same=(a == b))
-        found += [(f"{layer}.{rule}", pair.bbox()) for pair in result.each()]
+        found += [(f"{layer}.{rule}", pair.bbox(), pair.distance()) for pair in result.each()]
     # Corner to corner: the Euclidean gap where the two edges do not overlap
     # in projection (those are judged above). One corner facing another
     # gives a pair for each edge at it: the pairs' boxes are merged into one
     # marker.
     result = region.space_check(nm(CORNER_SPACING), False, db.Metrics.Euclidian)
-    corners = db.Region([pair.bbox() for pair in result.each() if projection_overlap(pair) == 0])
+    near = [pair for pair in result.each() if projection_overlap(pair) == 0]
+    corners = db.Region([pair.bbox() for pair in near])
     corners.merged_semantics = True
-    found += [(f"{layer}.S.6", polygon.bbox()) for polygon in corners.merged().each()]
+    for polygon in corners.merged().each():
+        gap = min(pair.distance() for pair in near if polygon.bbox().contains(pair.bbox().center()))
+        found.append((f"{layer}.S.6", polygon.bbox(), gap))
     return found
 
 
@@ -134,9 +139,9 @@ def track_rules(layer, region):
     sides, tips = (horizontal, vertical) if direction == "h" else (vertical, horizontal)
     for rule, group, distance in (("S.1", sides, across), ("S.2", tips, along)):
         result = group.space_check(nm(distance), False, db.Metrics.Projection)
-        found += [(f"{layer}.{rule}", pair.bbox()) for pair in result.each()]
+        found += [(f"{layer}.{rule}", pair.bbox(), pair.distance()) for pair in result.each()]
     corners = region.corners(90.0, 90.0, 1, True, True)
-    found += [(f"{layer}.AUX.3", polygon.bbox()) for polygon in corners.each()]
+    found += [(f"{layer}.AUX.3", polygon.bbox(), 0) for polygon in corners.each()]
     return found
 
 
@@ -150,10 +155,10 @@ def check_window(window):
         region = metal(layer, box)
         found += tip_rules(layer, region) if layer in ("M2", "M3") else track_rules(layer, region)
     kept = []
-    for rule, bbox in found:
+    for rule, bbox, gap in found:
         cx, cy = (bbox.left + bbox.right) / 2, (bbox.bottom + bbox.top) / 2
         if x0 <= cx < x1 and y0 <= cy < y1:
-            kept.append((rule, bbox.left, bbox.bottom, bbox.right, bbox.top))
+            kept.append((rule, bbox.left, bbox.bottom, bbox.right, bbox.top, gap))
     return kept
 
 
@@ -216,7 +221,8 @@ def main():
     markers = sorted(marker for result in results for marker in result)
     args.work.mkdir(parents=True, exist_ok=True)
     um = LAYOUT.dbu
-    lines = [f"{rule} {x0 * um:.4f} {y0 * um:.4f} {x1 * um:.4f} {y1 * um:.4f}\n" for rule, x0, y0, x1, y1 in markers]
+    lines = [f"{rule} {x0 * um:.4f} {y0 * um:.4f} {x1 * um:.4f} {y1 * um:.4f} {gap * um * 1000:.2f}\n"
+             for rule, x0, y0, x1, y1, gap in markers]
     (args.work / "markers.txt").write_text("".join(lines))
     counts = {}
     for rule, *_ in markers:
@@ -229,7 +235,8 @@ def main():
     for rule in sorted(rules):
         first = next((m for m in markers if m[0] == rule), None)
         where = f", first at ({(first[1] + first[3]) * um / 2:.3f}, {(first[2] + first[4]) * um / 2:.3f})" if first else ""
-        print(f"  {rule:10s} {counts.get(rule, 0):6d}{where}")
+        under = sum(1 for m in markers if m[0] == rule and 0 < m[5] * um * 1000 < 18)
+        print(f"  {rule:10s} {counts.get(rule, 0):6d} ({under} under 18 nm){where}")
     unknown = set(counts) - set(rules)
     if unknown:
         fail(f"markers of unknown rules: {' '.join(sorted(unknown))}")
