@@ -91,6 +91,26 @@ wire, the same cause as the top's 9,357. The tile's sign-off passes:
 its drc check reads a sample of windows and the flow's deck does not
 report tip-to-side gaps.
 
+The sign-off command's drc with other windows
+---------------------------------------------
+
+``signoff run signoff/adt_top.toml --only drc --seed 1 -j 6 --out
+build/signoff/adt_top_drc_seed1`` (signoff 1.6d) drew other windows of the
+same GDS and failed on four rules beyond the default run's two::
+
+    fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (192.96, 70.44), (192.96, 70.50)
+    fail rule/M7.AUX.3: 2 of 'M7 may not bend' at (322.30, 24.80), (322.34, 24.80)
+    fail rule/V6.S.1-2-3: 2 of 'Min. spacing between V6 : 45nm' at (322.28, 24.91), (322.32, 24.95)
+    fail rule/M4.S.2: 14 of 'Min. horizontal spacing between M4 : 40nm' at (335.89, 75.47) ...
+    fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (335.89, 75.47)
+    note: the deck ran on 173 of the die's 864 windows; --seed draws others
+    SIGNOFF FAIL adt_top (not signed off): 0 passed; failed: drc
+
+Every one lies at the router's violations. It reported no M3 marker in
+its windows. The rows of ``signoff/pending`` name the items that the
+default windows fail; the others are under the rows ``metal_rules`` and
+``drc_whole_die``.
+
 What stays open and what was not done
 -------------------------------------
 
