@@ -54,7 +54,7 @@ TRACK_RULES = {"M4": ("h", 24, 40), "M5": ("v", 24, 40), "M6": ("h", 32, 40), "M
 MARGIN_UM = 2.0
 
 LAYOUT = None
-LAYERS = {}
+LAYERS = {}  # the checked layers: name to the layout's layer indexes
 
 
 def fail(message):
@@ -90,10 +90,10 @@ def edge_classes(region):
     }
 
 
-def pairs(first, second, distance, metrics=db.Metrics.Projection, same=False):
+def pairs(first, second, distance, same=False):
     if same:
-        return first.space_check(distance, False, metrics)
-    return first.separation_check(second, distance, False, metrics)
+        return first.space_check(distance, False, db.Metrics.Projection)
+    return first.separation_check(second, distance, False, db.Metrics.Projection)
 
 
 def tip_rules(layer, region):
@@ -151,7 +151,7 @@ def check_window(window):
     margin = int(round(MARGIN_UM / LAYOUT.dbu))
     box = db.Box(x0 - margin, y0 - margin, x1 + margin, y1 + margin)
     found = []
-    for layer in GDS_LAYERS:
+    for layer in LAYERS:
         region = metal(layer, box)
         found += tip_rules(layer, region) if layer in ("M2", "M3") else track_rules(layer, region)
     kept = []
@@ -162,12 +162,12 @@ def check_window(window):
     return kept
 
 
-def load(path, top):
+def load(path, top, names):
     global LAYOUT
     options = db.LoadLayoutOptions()
     layer_map = db.LayerMap()
     target = 0
-    for number in GDS_LAYERS.values():
+    for number in (GDS_LAYERS[name] for name in names):
         for datatype in (0, PIN_DATATYPE):
             layer_map.map(db.LayerInfo(number, datatype), target, db.LayerInfo(number, datatype))
             target += 1
@@ -183,7 +183,7 @@ def load(path, top):
         fail(f"{path}: top cell {top} not found (top cells: {' '.join(tops) or 'none'})")
     if LAYOUT.top_cell().name != top:
         fail(f"{path}: more than one top cell: {' '.join(tops)}")
-    for name, number in GDS_LAYERS.items():
+    for name, number in ((name, GDS_LAYERS[name]) for name in names):
         LAYERS[name] = [index for index in LAYOUT.layer_indexes()
                         if LAYOUT.get_info(index).layer == number]
 
@@ -201,11 +201,9 @@ def main():
     checked = args.layers.split()
     if not checked or set(checked) - set(GDS_LAYERS):
         fail(f"--layers: {args.layers!r}: name some of {' '.join(GDS_LAYERS)}")
-    for name in set(GDS_LAYERS) - set(checked):
-        del GDS_LAYERS[name]
     if not args.gds.is_file():
         fail(f"no GDS at {args.gds}")
-    load(args.gds, args.top)
+    load(args.gds, args.top, [name for name in GDS_LAYERS if name in checked])
     missing = [name for name, indexes in LAYERS.items()
                if all(LAYOUT.top_cell().bbox(index).empty() for index in indexes)]
     if missing:
@@ -227,10 +225,10 @@ def main():
     counts = {}
     for rule, *_ in markers:
         counts[rule] = counts.get(rule, 0) + 1
-    rules = [f"{layer}.{rule}" for layer in ("M2", "M3") if layer in GDS_LAYERS for rule, *_ in TIP_RULES] + \
-        [f"{layer}.S.6" for layer in ("M2", "M3") if layer in GDS_LAYERS] + \
-        [f"{layer}.{rule}" for layer in TRACK_RULES if layer in GDS_LAYERS for rule in ("S.1", "S.2", "AUX.3")]
-    print(f"check_metal_rules: {args.gds} ({args.top}), layers {' '.join(GDS_LAYERS)}, {len(windows)} windows of {args.window} um, "
+    rules = [f"{layer}.{rule}" for layer in ("M2", "M3") if layer in LAYERS for rule, *_ in TIP_RULES] + \
+        [f"{layer}.S.6" for layer in ("M2", "M3") if layer in LAYERS] + \
+        [f"{layer}.{rule}" for layer in TRACK_RULES if layer in LAYERS for rule in ("S.1", "S.2", "AUX.3")]
+    print(f"check_metal_rules: {args.gds} ({args.top}), layers {' '.join(LAYERS)}, {len(windows)} windows of {args.window} um, "
           f"die {die.width() * um:.3f} x {die.height() * um:.3f} um")
     for rule in sorted(rules):
         first = next((m for m in markers if m[0] == rule), None)
