@@ -402,5 +402,5 @@ Each run's record is beside this file.
      - not read
      - not read
      - not read
-     - own check: top 9,418 markers (9,357 M3 tip-to-side at the supply stacks' landings, 61 at the router's violations), tile 990 (M3 tip-to-side)
+     - own check: top 9,418 markers (9,357 M3 tip-to-side at the supply stacks' landings, 61 at the router's violations), tile 990 (M3 tip-to-side); the stock block gcd: 8 M3 tip-to-side markers of the same kind
      - not read

@@ -91,6 +91,32 @@ wire, the same cause as the top's 9,357. The tile's sign-off passes:
 its drc check reads a sample of windows and the flow's deck does not
 report tip-to-side gaps.
 
+A stock block
+-------------
+
+The requirements hold DRC to no class of error beyond a stock block's. The
+flow's own example block on the same platform, ``gcd`` of the installed
+flow's asap7 designs, was built with the flow's defaults (``make
+DESIGN_CONFIG=./designs/asap7/gcd/config.mk`` in the flow's folder, with a
+work folder outside the repository, 4 threads). Its detailed route ended
+with no violation (``5_route_drc.rpt`` empty). The check on its GDS,
+``python3 scripts/check_metal_rules.py --gds .../gcd/base/6_final.gds
+--top gcd --layers "M2 M3 M4 M5 M6"``::
+
+    M3.S.2 0.7740 2.6830 0.7950 2.7170 21.00
+    M3.S.2 0.7740 6.4630 0.7950 6.4970 21.00
+    M3.S.2 6.1740 1.0630 6.1950 1.0970 21.00
+    ... (8 in all, every one 21 nm)
+    check_metal_rules: FAIL, 8 markers in 1 rules
+
+The first lies between the M3 landing of VSS's ``VIA23``/``VIA34`` stack
+on the M2 rail at y = 2.700 um (x = 0.794 to 0.886 um, y = 2.683 to 2.717
+um, read from ``6_final.odb``) and the side of ``net45``'s M3 wire, which
+ends at x = 0.774 um. These are the same shapes and the same rule as the
+tile's 990 and the top's 9,357: a stock block breaks this class too, so
+those markers are within the DRC target. The top's 61 markers at the
+router's violations are not of this class, and stay misses.
+
 The sign-off command's drc with other windows
 ---------------------------------------------
 
@@ -116,10 +142,9 @@ What stays open and what was not done
 
 - Both levels' GDS break the manual's M3 tip-to-side rule (S.2) at the
   ends of the supply stacks' landing shapes: 9,357 places at the top
-  outside the router's violations and 990 in the tile. Not mended: it
-  needs the router to keep 25 nm from those ends (the manual's tip class
-  of 36 nm in the router's end-of-line rule, or a keep-out at each
-  landing's ends) and both levels routed again, which was not run.
+  outside the router's violations and 990 in the tile. The stock block
+  ``gcd`` breaks the same rule at the same shapes (above), so this class
+  meets the DRC target; the markers stay in the check's output.
 - The top's 61 markers at the router's 317 violations, the issue's
   places among them, stand as the router left them (rows
   ``adt_top:routing:rules/*``, ``adt_top:routing:shorts`` and
