@@ -404,3 +404,13 @@ Each run's record is beside this file.
      - not read
      - own check: top 9,418 markers (9,357 M3 tip-to-side at the supply stacks' landings, 61 at the router's violations), tile 990 (M3 tip-to-side); the stock block gcd: 8 M3 tip-to-side markers of the same kind
      - not read
+   * - top_route_15 (mend of round 22's route)
+     - this record's commit
+     - adt_top
+     - round 22's routed database: two straps' spine stacks taken off, the 190 nets of the router's violations routed again, ten iterations; not used
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1,896 router violations (from 317)
+     - not read

@@ -139,15 +139,22 @@ top-route: top-grt
 # The detailed route goes on from the routed database in a stage of its own
 # (flow/scripts/top_drt_more.tcl), for TOP_DRT_MORE_ITER iterations, so
 # that the first eight iterations are kept when the continuation changes.
-# The default, 0, passes the routed database on unchanged: on round 22 the
-# continuation ended with more violations than it started from.
+# Before it goes on, the spine stacks of the straps in TOP_MEND_STACKS
+# (tile-relative ranges, as in flow/scripts/top_pdn.tcl) are taken off, and
+# so are the wires of every net that the first route's report names. With
+# no iterations, the default, the routed database passes on unchanged: on
+# round 22, eight iterations without the mend ended at 415 violations and
+# ten with it at 1,896, against the 317 they started from
+# (runs/top_route_14.rst, runs/top_route_15.rst).
 TOP_DRT_MORE_ITER ?= 0
+TOP_MEND_STACKS ?= {2 66.5 67.1} {3 1.5 2.1}
 top-route-more: top-route
 	scripts/stage.py --stamp $(TOP_STAMPS)/route_more.sha --words "$(TOP_DONT_USE)" $(TOP_CORES) \
-		$(TOP_ROUTE_CORES) $(TOP_DRT_MORE_ITER) \
+		$(TOP_ROUTE_CORES) $(TOP_DRT_MORE_ITER) "$(TOP_MEND_STACKS)" \
 		--inputs $(TOP_STAMPS)/route.sha flow/scripts/top_drt_more.tcl flow/scripts/top_drt_retry.tcl flow/scripts/top_drt_layers.tcl \
+			flow/scripts/top_geometry.tcl \
 		--outputs $(TOP_RESULTS)/5_2_route_more.odb -- \
-		bash -c '$(TOP_ROUTE_FLOW) TOP_DRT_MORE_ITER=$(TOP_DRT_MORE_ITER) \
+		bash -c '$(TOP_ROUTE_FLOW) TOP_DRT_MORE_ITER=$(TOP_DRT_MORE_ITER) TOP_MEND_STACKS="$(TOP_MEND_STACKS)" \
 			run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_drt_more.tcl RUN_LOG_NAME_STEM=5_2_route_more && \
 			test -s $(TOP_RESULTS)/5_2_route_more.odb'
 

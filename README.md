@@ -83,8 +83,11 @@ its figure. In short:
 - Routing: 317 router violations after eight detailed-route iterations,
   152 in the spine (about 100 at x = 320 to 340 um, as in every round
   since 17) and 98 at the spine's edge of P3 at x = 400 to 420 um on the
-  spy buffer wrapper's nets, whose cause was not traced. The continued
-  route left 415 and is not used. Sign-off counts 116 routing shorts, 28
+  spy buffer wrapper's nets, beside the spine stacks of a VSS strap at
+  x = 338.3 um and a VDD strap at x = 408.5 um. The continued route left
+  415, and a mend that took off those two straps' stacks and rerouted the
+  190 nets named in the violations left 1,896 (`runs/top_route_15.rst`);
+  neither is used. Sign-off counts 116 routing shorts, 28
   LVS shorts (VDD and VSS among them) and 7 DRC markers (M4 and V4
   spacing) at them.
 - Metal rules over each whole GDS (`scripts/check_metal_rules.py`,
