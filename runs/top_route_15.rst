@@ -94,8 +94,7 @@ What follows
 
 - ``TOP_DRT_MORE_ITER`` stays 0 by default, so the stage passes round
   22's routed database on unchanged, and ``make top-views`` builds round
-  22's layout again (run after this trial, see the record's last
-  section).
+  22's layout again (below).
 - Not tried: keep-outs or a wider clearance of the stacks at the
   floorplan with a full route; moving the ports whose wires climb over
   ``u_tile_6`` into a strap's end; a partial rip-up that frees only short
@@ -104,3 +103,30 @@ What follows
 - The 317 router violations, the 61 metal rule markers at them and the
   rows ``adt_top:routing:*``, ``adt_top:lvs:shorts`` and ``metal_rules``
   of ``signoff/pending`` stand as in round 22.
+
+Round 22 built again after the trial
+------------------------------------
+
+With the stage's default (no iterations), ``make top-views`` (this
+record's commit; 7 threads, 12 for the ECO) passed round 22's routed
+database on unchanged and ran the fill, the threshold ECO, the final step
+and the views again, 40 min. The ECO read the same figures as round 22
+(setup +2.8 ps, hold -23.0 ps before its swaps and -19.4 ps after, wires
+unchanged), and ``scripts/check_metal_rules.py`` on the new
+``6_final.gds`` wrote the same 9,418 markers, byte for byte, as on the
+session's earlier build.
+
+Sign-off of each level on this build, signoff 1.6d:
+
+- ``signoff run signoff/adt_tile.toml -j 3``: ``SIGNOFF PASS adt_tile``,
+  27 passed, setup +33.6 ps and hold +6.9 ps.
+- ``signoff run signoff/adt_top.toml -j 8`` (55 min, beside the other
+  runs): ``SIGNOFF OPEN adt_top (not signed off): 20 passed; open: equiv,
+  rtl, placement, macros, routing, ir, drc, lvs, slack, electrical``,
+  every miss on the pending list, with round 22's figures: setup +2.8 ps,
+  hold -11.7 ps at FF on 8 endpoints, 132 slew pins at SS, IR drop
+  2.137% on VDD (an estimate), 28 LVS shorts, and the drc check's 6
+  M4.S.2 and 1 V4.S.1-2-3 markers on its 173 windows (its note: 214,180
+  markers in 19 rules that stock blocks break too, not judged). The four
+  'tool:' rows (placement padding, macro overlap, and the 64 scan inputs
+  in equiv and rtl) failed again in the same way.

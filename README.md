@@ -19,7 +19,10 @@ built from the RTL of commit
 65fbf6d, which takes the asynchronously asserted core reset out of every
 strobe, clock-gate enable and SRAM control and keeps the BIST status
 through a core reset (design review S20 and S21), with the flow of commit
-30ee304. Its final top database is the one to be handed off.
+30ee304. Its final top database is the one to be handed off. Round 22
+was built again with the flow of the record `runs/top_route_15.rst`, whose
+stage after the detailed route passes the routed database on unchanged by
+default, and both levels' sign-offs printed the same figures there.
 
 - The tile passes the sign-off command: `SIGNOFF PASS adt_tile`, 27
   checks passed, setup +33.6 ps at SS and hold +6.9 ps, IR drop 0.20%.
